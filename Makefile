@@ -37,8 +37,15 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/chough_ctx.odb
 
 # the whole build from the kit to GDS, then sign-off and the project's own checks
+# Every own check runs even when one before it fails, and sign-off runs last.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := four-state place-checks scan-shift scan-shift-case final-checks final-checks-case
+
 signoff:
 	$(MAKE) final
-	$(MAKE) four-state
-	$(MAKE) place-checks
-	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status

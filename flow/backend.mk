@@ -46,3 +46,4 @@ views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib)
 
 $(FINAL_DIR)/chough_ctx_%.lib: $(FINAL_DIR)/chough_ctx.gds
 	CORNER=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/views_$*.log flow/final.tcl
+

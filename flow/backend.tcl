@@ -22,8 +22,31 @@ proc read_flow_constraints {} {
   }
 }
 
+# At 0.25 on every layer M4 and M6 overflowed at the east end of the replay
+# macros and beside the context banks, while M5 and M7 stayed under a fifth
+# used, so the layers above M3 keep more of their capacity.
+proc global_route_settings {} {
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$::top_routing_layer 0.15
+}
+
 proc hold_cells {} {
   return [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R}]
+}
+
+# A net named like an instance reads back from SPEF as that instance's pins
+# (STA-1652), and its parasitics are lost, so such a net takes a suffix.
+proc separate_net_names {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  utl::info FLW 111 "$renamed nets renamed apart from instances"
 }
 
 proc picoseconds {seconds} {
@@ -77,7 +100,6 @@ proc stage_report {stage file {extra {}}} {
   lappend lines "hold_violating_endpoints [sta::endpoint_violation_count min]"
   lappend lines "max_slew_violations [sta::max_slew_violation_count]"
   lappend lines "max_capacitance_violations [sta::max_capacitance_violation_count]"
-  lappend lines "max_fanout_violations [sta::max_fanout_violation_count]"
   lappend lines "cells $cells"
   lappend lines [format "cell_area_um2 %.1f" $area]
   lappend lines "slvt_cells $slvt"

@@ -7,6 +7,11 @@ create_clock -name clk_host -period 10000 [get_ports clk_host]
 # gate passes its clock.
 set_case_analysis 1 [get_ports scan_en]
 
+# Both resets are held high while the chains shift. The reset inputs are
+# bounded to one functional period as asynchronous inputs, which a 5 ns
+# shift budget on the same ports could never meet.
+set_case_analysis 1 [get_ports {rst_fab_n rst_host_n}]
+
 source [file join [file dirname [info script]] chough_ctx.common.sdc]
 
 # every port gets half the shift period outside the block

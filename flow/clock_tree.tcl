@@ -217,7 +217,7 @@ proc attach_macro_clocks {detached buffer} {
     }
     set name macro_clock_[incr count]
     set head [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$head findITerm A] connect $nearest
     [$head findITerm Y] connect $net
@@ -294,7 +294,7 @@ proc balance_clock_gates {corner buffer step_ps threshold_ps rounds macro_pins} 
       for {set count 0} {$count < max(1, int($early / $step_ps))} {incr count} {
         set name clock_delay_[incr delays]
         insert_buffer -buffer_cell $buffer -load_pins [get_pins [$head getName]/[[$input getMTerm] getName]] \
-          -buffer_name $name -net_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+          -buffer_name $name -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         incr added
       }
     }

@@ -102,3 +102,28 @@ set modes {func shift}
 set mode_sdc [dict create \
   func $root/flow/chough_ctx.func.sdc \
   shift $root/flow/chough_ctx.shift.sdc]
+
+# wire estimates scaled against extraction
+# On the first routed database the kit's figures gave 56 ps of setup slack
+# at placement and 65 ps from the global route where the extracted wires gave
+# 123 ps, so placement and the tree use them 20% higher and the global route
+# 10% higher.
+set placement_rc_scale 1.2
+set global_route_rc_scale 1.1
+
+proc read_wire_rc {scale} {
+  set channel [open $::rc_script]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^set_(layer|wire)_rc } $line]} {
+      continue
+    }
+    foreach option {resistance capacitance} {
+      if {[regexp -- "-$option (\\S+)" $line -> value]} {
+        set line [string map [list "-$option $value" "-$option [expr {$value * $scale}]"] $line]
+      }
+    }
+    eval $line
+  }
+}

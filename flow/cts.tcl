@@ -10,7 +10,7 @@ read_db $env(PLACE_DIR)/chough_ctx.odb
 read_corners
 read_flow_constraints
 
-source $rc_script
+read_wire_rc $placement_rc_scale
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_dont_use $dont_use_cells
@@ -30,12 +30,19 @@ detailed_placement
 
 # clock trees
 
+# Clock wires get a buffer every 50 um. The builder's own limit is the
+# longest wire that its buffers can drive, which left 70 to 90 ps of slew at
+# register clock pins after routing, against 60 ps at the typical corner.
+# Buffering those wires after the tree instead left the far branches late,
+# with clk_fab registers from 377 to 493 ps at the slow corner against 417 to
+# 464 ps when the builder places the buffers itself.
 # Dummy loads are left out because the builder picks an SLVT inverter for
 # them and then stops with CTS-0118.
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
+  -distance_between_buffers 50 \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -67,10 +74,10 @@ report_worst_slack -min -digits 1
 # buffers and still left misses, so the two smallest hold cells of the kit
 # are allowed here. The larger ones overshot on port paths and broke their
 # setup at the slow corner, where every delay doubles.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
 detailed_placement

@@ -30,10 +30,78 @@ proc open_violations {} {
     + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# Setup paths are sped up first by threshold voltage alone. A faster flavour
+# has the same footprint and pins, so every wire stays as it is. A cell
+# whose output has less than hold_guard_ps of hold slack is left alone.
+proc speed_up_paths {rounds slvt_limit_pct hold_guard_ps} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![physical_only $master]} {
+        incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+          incr slvt
+        }
+      }
+    }
+
+    # the paths are read out first, since a slack query frees them
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          dict set candidates [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+
+    set swapped 0
+    dict for {inst_name inst} $candidates {
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(SDF|ICG|TAP|FILL|DECAP)} $name]} {
+        continue
+      }
+      if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+        set faster ${base}_ASAP7_75t_L
+      } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base] && 100.0 * ($slvt + 1) / $cells <= $slvt_limit_pct} {
+        set faster ${base}_ASAP7_75t_SL
+      } else {
+        continue
+      }
+      set master [$db findMaster $faster]
+      if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        continue
+      }
+
+      # a cell on a path with little hold slack keeps its flavour
+      set output [lindex [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] 0]
+      if {$output eq "" || [get_property $output slack_min] < $hold_guard_ps} {
+        continue
+      }
+      $inst swapMaster $master
+      if {[string match *_SL $faster]} {
+        incr slvt
+      }
+      incr swapped
+    }
+    incr swaps $swapped
+    utl::info FLW 135 "round $round: $swapped cells swapped to a faster flavour"
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
 extract $out/before.spef
 stage_report routed $out/summary_before.txt
 set before [open_violations]
-
 if {$before == 0} {
   utl::info FLW 130 "no setup, hold, slew or capacitance violation to repair"
   write_db $out/chough_ctx.odb
@@ -41,17 +109,30 @@ if {$before == 0} {
   return
 }
 
-# placements before the change, to find the nets that must be rerouted
+speed_up_paths 10 25.0 15
+if {[open_violations] == 0} {
+  write_db $out/chough_ctx.odb
+  stage_report eco $out/summary.txt [list "router_violations 0" "open_before $before" "open_after [open_violations]"]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup_paths.rpt
+  return
+}
+
+# What the flavours cannot mend gets buffers, and the nets that change are
+# routed again: placements are noted first to find them.
 set block [ord::get_db_block]
 set before_place {}
 foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# the incremental router starts from a global route of this session
+global_route_settings
+global_route -congestion_report_file $out/congestion_start.rpt
+
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
 repair_timing -hold -hold_margin 2 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
@@ -69,12 +150,27 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach pin [lsort -unique $pins] {
     set name eco_hold_[incr added]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_out
   }
   utl::info FLW 131 "round $round: [llength $pins] hold endpoints buffered"
 }
 
+# Cells that were there before and kept their size stay where they are, so
+# that only new and resized cells move. Moved neighbours put their pins under other nets' wires, and
+# the detailed router then met four million violations.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_place $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_place $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # wires of nets whose cells moved, changed size or are new are routed again
@@ -101,16 +197,18 @@ dict for {name net} $touched {
 utl::info FLW 132 "[dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
 detailed_route \
   -output_drc $out/drc.rpt \
   -verbose 1
 if {[check_antennas -report_file $out/antenna.rpt]} {
   utl::error FLW 133 "antenna violations after the change, see $out/antenna.rpt"
 }
+
+# Decap cells put in after routing can break spacing to wires, so the gaps
+# left by the change get plain filler only.
+filler_placement [lsearch -all -inline $fill_cells FILLER*]
+check_placement -verbose
+global_connect
 
 set violations [count_lines $out/drc.rpt {^\s*violation type:}]
 write_db $out/chough_ctx.odb

@@ -19,7 +19,7 @@ if {[regexp {WARNING STA-\d+\] [^\n]*(not found|no valid objects)} $messages]} {
   utl::error FLW 50 "a constraint in $sdc matches nothing"
 }
 
-source $rc_script
+read_wire_rc $placement_rc_scale
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_dont_use $dont_use_cells
 
@@ -88,6 +88,21 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 52 "$moved port registers moved beside their pins"
 
+# reset synchronizer first stages beside the reset pins
+# A reset input counts from the mean clock arrival, which leaves it little
+# more than a flop's setup time inside its 1 ns bound.
+foreach port_name {rst_fab_n rst_host_n} {
+  set bterm [$block findBTerm $port_name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$core yMin] + $inset}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$iterm getInst] setLocation $x $y
+    }
+  }
+}
+
 # scan chains by location
 scan_stitch {clk_fab {0 1 2 3 4 5 6 7 8 9 10 11 12 13} clk_host {14 15}} $env(PLACE_DIR)/scan_chains.txt
 
@@ -120,7 +135,7 @@ detailed_placement
 
 # setup repair at the slow corner
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_design
 detailed_placement
 check_placement -verbose

@@ -8,22 +8,19 @@ suppress_message STA 1212
 set out $env(ROUTE_DIR)
 read_db $env(CTS_DIR)/chough_ctx.odb
 read_corners
+separate_net_names
 
 set ::clock_tree_built 1
 read_flow_constraints
 
-source $rc_script
+read_wire_rc $global_route_rc_scale
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock M4-$top_routing_layer
 set_dont_use $dont_use_cells
 
 # global routing
 
-# At 0.25 on every layer M4 and M6 overflowed at the east end of the replay
-# macros and beside the context banks, while M5 and M7 stayed under a fifth
-# used, so the layers above M3 keep more of their capacity.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$top_routing_layer 0.15
+global_route_settings
 pin_access
 if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} message]} {
   write_db $out/chough_ctx.global_failed.odb
@@ -31,19 +28,24 @@ if {[catch {global_route -congestion_report_file $out/congestion.rpt -verbose} m
 }
 
 # repair with global route parasitics
+# Extracted slews and setup came out well worse than these estimates, so the
+# repairs keep margins of 30% on slew, 20% on capacitance, 20 ps on setup and
+# 10 ps on hold. Buffers that repair_design puts on long nets over the 84 um
+# macro rows can lie more than 100 rows from a free site, so legalization may
+# move cells farther here than by default.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
 check_placement -verbose
 

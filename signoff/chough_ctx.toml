@@ -72,6 +72,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and scan_en is low in functional use"
 
+# header bits outside the interface's fields
+[[allow]]
+what = "constant_output"
+names = [
+  "fab_req_hdr[1]", "fab_req_hdr[85]", "fab_req_hdr[86]", "fab_req_hdr[87]",
+  "fab_req_hdr[88]", "fab_req_hdr[89]", "fab_req_hdr[90]", "fab_req_hdr[91]",
+  "fab_req_hdr[92]", "fab_req_hdr[93]", "fab_req_hdr[94]", "fab_req_hdr[95]",
+  "fab_req_hdr[96]", "fab_req_hdr[97]", "fab_req_hdr[98]", "fab_req_hdr[99]",
+  "fab_req_hdr[100]", "fab_req_hdr[101]", "fab_req_hdr[102]",
+  "fab_req_hdr[103]", "fab_req_hdr[104]", "fab_req_hdr[105]",
+  "fab_req_hdr[106]", "fab_req_hdr[107]", "fab_req_hdr[108]",
+  "fab_req_hdr[109]", "fab_req_hdr[110]", "fab_req_hdr[111]",
+  "fab_req_hdr[112]", "fab_req_hdr[113]", "fab_req_hdr[114]",
+  "fab_req_hdr[115]", "fab_req_hdr[116]", "fab_req_hdr[117]",
+  "fab_req_hdr[118]", "fab_req_hdr[119]", "fab_req_hdr[120]",
+  "fab_req_hdr[121]", "fab_req_hdr[122]", "fab_req_hdr[123]",
+  "fab_req_hdr[124]", "fab_req_hdr[125]", "fab_req_hdr[126]",
+  "fab_req_hdr[127]",
+]
+reason = "fabric request header bits 127:85 carry no field and are driven low, and opcode bit 1 is low because only reads and writes go to the fabric (Interface, section Header formats)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "fab_rsp_hdr[30]", "fab_rsp_hdr[31]", "fab_rsp_hdr[32]", "fab_rsp_hdr[33]",
+  "fab_rsp_hdr[34]", "fab_rsp_hdr[35]", "fab_rsp_hdr[36]", "fab_rsp_hdr[37]",
+  "fab_rsp_hdr[38]", "fab_rsp_hdr[39]", "fab_rsp_hdr[40]", "fab_rsp_hdr[41]",
+  "fab_rsp_hdr[42]", "fab_rsp_hdr[43]", "fab_rsp_hdr[44]", "fab_rsp_hdr[45]",
+  "fab_rsp_hdr[46]", "fab_rsp_hdr[47]", "fab_rsp_hdr[48]", "fab_rsp_hdr[49]",
+  "fab_rsp_hdr[50]", "fab_rsp_hdr[51]", "fab_rsp_hdr[52]", "fab_rsp_hdr[53]",
+  "fab_rsp_hdr[54]", "fab_rsp_hdr[55]", "fab_rsp_hdr[56]", "fab_rsp_hdr[57]",
+  "fab_rsp_hdr[58]", "fab_rsp_hdr[59]", "fab_rsp_hdr[60]", "fab_rsp_hdr[61]",
+  "fab_rsp_hdr[62]", "fab_rsp_hdr[63]",
+]
+reason = "fabric response header bits 63:30 carry no field and are ignored (Interface, section Header formats)"
+
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
