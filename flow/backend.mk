@@ -47,3 +47,17 @@ views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib)
 $(FINAL_DIR)/chough_ctx_%.lib: $(FINAL_DIR)/chough_ctx.gds
 	CORNER=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/views_$*.log flow/final.tcl
 
+
+# SLVT share and nothing above M7, on the final database and GDS
+KIT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: final-checks final-checks-case
+final-checks: $(FINAL_DIR)/chough_ctx.gds
+	PYTHONPATH=flow/checks openroad -python -exit flow/checks/final.py $(FINAL_DIR)/chough_ctx.odb $< $(KIT_LAYER_MAP)
+
+# a copy of the final GDS with one M8 rectangle must fail
+final-checks-case: $(FINAL_DIR)/chough_ctx.gds
+	openroad -python -exit tests/cases/upper_metal.py $< $(FINAL_DIR)/upper_metal.gds
+	@if PYTHONPATH=flow/checks openroad -python -exit flow/checks/final.py $(FINAL_DIR)/chough_ctx.odb $(FINAL_DIR)/upper_metal.gds $(KIT_LAYER_MAP); then \
+	  echo "FAIL final-checks-case: a shape on M8 passed"; exit 1; \
+	else echo "PASS final-checks-case: the check fails on a shape on M8"; fi

@@ -32,7 +32,7 @@ if {[info exists env(CORNER)]} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
   write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-  return
+  exit
 }
 
 # database, netlist and constraints

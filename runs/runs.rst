@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build folder, named by its make
-target and commit. Slack is at the slow corner (SS, 5% OCV, 30 ps setup
-uncertainty) with the placer's estimated parasitics; hold, overflow and DRC
-are reported from the stages that measure them.
+Each row is one run of the flow, named by its make target and commit. Slack
+is at the slow corner (SS, 5% OCV, 30 ps setup uncertainty) with the
+parasitics of the stage reached, estimated up to the clock tree and
+extracted after detailed routing. Hold, overflow and DRC come from the stages
+that measure them, and the sign-off figures from ``signoff run``.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,28 @@ are reported from the stages that measure them.
      - not run
      - 11,733 (standard cells, 82,894 of them; SLVT 2.9%)
 
+   * - ``make cts route`` and a trial ``signoff run`` on the routed database
+     - 3153415 with the script edits that 9ea62ff took in
+     - detailed route, extracted
+     - -123.1
+     - -14,742.5
+     - -17.0 at FF (sign-off -35.7)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 11,892 (standard cells, 84,382 of them; SLVT 3.3%)
+   * - ``make signoff`` on a clean clone, stopped in the ECO; final views from the routed database
+     - 9ea62ff
+     - detailed route, extracted (the ECO ran out of memory)
+     - -95.8 (sign-off -61.7)
+     - -751.2 (sign-off -683.1)
+     - -7.3 at FF (sign-off -23.1)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 12,501 (standard cells, 90,334 of them; SLVT 3.9%)
+
 Records:
 
 * Synthesis sizing and the retired filter
 * First placement of the full netlist
+* First routed run and trial sign-off
+* First clean-checkout sign-off run

@@ -11,58 +11,72 @@ end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
 
-Placed layout from `make ci` at commit 8756b5e, written by `make pictures`
-(congestion map of its global route in `runs/first_placement_congestion.png`).
+Routed layout of the clean-checkout `make signoff` run at commit 9ea62ff
+(final database written from the routed one), drawn by `flow/picture.tcl`.
 
 ## Targets and results
 
-The design is not signed off. No run of `make signoff` has been made yet. The
-figures below come from `make ci` on a clean clone at commit 8756b5e
-(synthesis, bench, coverage, mutants and the flow through placement), with
-placement timing from the placer's estimated parasitics. The layout picture
-comes from the same run.
+The design is not signed off. The figures below come from the first
+clean-checkout `make signoff` run at commit 9ea62ff, which stopped in the ECO
+stage, and from `signoff run --only logic,layout,decks,timing` on the final
+views that were then made from its routed database (run record "First
+clean-checkout sign-off run"). Function figures come from `make ci` at commit
+8756b5e.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, every mode, SS with 5% OCV | slack of 0 or more | placed func mode at SS: WNS -0.4 ps, TNS -0.5 ps (estimated wires, no clock tree); routed timing not yet run | `make ci`, 8756b5e |
-| Hold, every mode, SS and FF | slack of 0 or more | not yet run | |
-| SLVT share | at most 28% of instances | 6.9% at synthesis; after repair not yet measured | `make ci`, 8756b5e |
-| Outline | rectangle, 3:2 wide | core 277.02 x 184.68 um, die 283.50 x 189.00 um, 1.500 | `make ci`, 8756b5e |
-| Starting utilization | 54% | 53.75% of 51,160 um2 | `make ci`, 8756b5e |
-| Static IR drop, VDD and VSS | at most 3% | not yet run | |
-| Strap share of M6 tracks | at most 20% | 16.4% (473 of 2,886) | `make ci`, 8756b5e |
-| Strap share of M7 tracks | at most 20% | 16.3% (704 of 4,328) | `make ci`, 8756b5e |
-| Geometry above M7 | none | the seven-layer kit has no layer above M7; GDS not yet streamed | `make kit` |
+| Setup, every mode, SS with 5% OCV | slack of 0 or more | func SS -61.7 ps, 58 endpoints (reset inputs and internal paths); shift met | sign-off, 9ea62ff |
+| Hold, every mode, SS and FF | slack of 0 or more | FF -23.1 ps (223 endpoints), TT -7.2 ps (48), fabric input ports to their registers; SS met | sign-off, 9ea62ff |
+| SLVT share | at most 28% of instances | 3.9% (3,500 of 90,334) | `make final-checks`, 9ea62ff |
+| Outline | rectangle, 3:2 wide | core 277.02 x 184.68 um, die 283.50 x 189.00 um, 1.500 | `make place-checks`, 9ea62ff |
+| Starting utilization | 54% | 53.75% of 51,160 um2 | `make place-checks`, 9ea62ff |
+| Static IR drop, VDD and VSS | at most 3% | IR_RESULT | sign-off, 9ea62ff |
+| Strap share of M6 tracks | at most 20% | 16.4% (473 of 2,886) | floorplan stage, 9ea62ff |
+| Strap share of M7 tracks | at most 20% | 16.3% (704 of 4,328) | floorplan stage, 9ea62ff |
+| Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks`, 9ea62ff |
 | Response to decision | at most 7 clk_fab cycles | 3 (`bench_decision_cycles`) | `make ci`, 8756b5e |
 | Retired-filter lookup | one cycle | one cycle by construction (matcher stage 1) | RTL |
 | Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | `make ci`, 8756b5e |
 | Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | `make ci`, 8756b5e |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate | `make ci`, 8756b5e |
-| SRAM macros | 21 | 21 | `make ci`, 8756b5e |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 90,334 after routing | `make synth`, 9ea62ff |
+| SRAM macros | 21 | 21 | sign-off, 9ea62ff |
 
 ## Status
 
+The RTL is frozen at commit aefd891. Later RTL changes need a reason from a
+report, a review or a failing test.
+
 Closed: the specification, interface and review table; the RTL at full size;
 the testbench (12 runs, all passing, 256 Gb/s each way, decision in 3
-cycles) with line and branch coverage passing; the protocol models
+cycles) with line and branch coverage passing in CI; the protocol models
 (`make model`) and the reference model's tests; the four-state reset check;
 the flow from the seven-layer kit through synthesis, floorplan, power grid,
-placement and scan stitching, with placed timing at SS within 1 ps.
+placement, scan stitching, clock trees and detailed routing with no overflow
+and no DRC violation; the final views (GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, SDC). In the sign-off run, DRC, LVS, routing, grid, macros,
+placement, equivalence, RTL match, structure, crossings and power passed.
 
-Open:
+Open (each is listed in `signoff/pending`):
 
-* The clock-tree, routing, ECO and final-view scripts (`flow/backend.mk`)
-  are written but not yet run through. `make cts` gives setup WNS -32.0 ps
-  at SS and hold +4.2 ps at FF after the tree (run table), and routing, the
-  ECO stage, the final views and a whole `make signoff` run have not been
-  completed, so routed setup and hold, IR drop, DRC, LVS and the hand-off
-  views have no figure yet.
+* Setup at SS misses by 61.7 ps on 58 endpoints. The reset inputs count from
+  the mean clock arrival (about 440 ps) plus 500 ps inside their 1 ns bound,
+  which leaves less than a flop's setup time.
+* Hold misses at FF and TT on fabric input ports, and nine hold buffers break
+  the 320 ps slew limit. The ECO stage repairs both on the routed database
+  but its detailed route ran out of memory, so its result is not in the
+  final database.
+* Static IR drop is over its limit (see the table). OpenROAD's own analysis
+  of a grid with bundled straps at each feed point gave 5.1% and 5.6%; it is
+  not in the flow.
+* The scan shift simulation through every chain is not written, so
+  `make signoff` fails on it. The chain structure is checked by
+  `flow/checks/scan.py` only.
 * Mutants: 25 of 30 caught in the general draw against a bar of 26 (18 of 20
-  in control logic, which passes). The survivors are listed in
-  `signoff/pending` with their reasons.
+  in control logic, which passes). The survivors are listed with their
+  reasons.
 * The cell count is 67,491 against the requirements' estimate of about
   48,000. The locked limits plan 96,000 cells, which misstates the
-  requirements, and `signoff/pending` records this.
+  requirements.
 * The retired filter never changes an outcome: allocation and replay remove a
   matching entry, so any response that it would drop is also dropped by the
   valid, generation or three-decision check. It is kept because the
@@ -95,6 +109,7 @@ from it at build time.
 | `cts` | clock tree and timing repair |
 | `route` | global and detailed routing |
 | `final` | final database, GDS and reports (the default target) |
+| `final-checks` | SLVT share and geometry above M7 on the final layout |
 | `views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `bench` | every testbench run on the RTL |
 | `model` | the Murphi protocol models, outside CI |
