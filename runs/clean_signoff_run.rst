@@ -51,7 +51,47 @@ final database.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The run ended ``SIGNOFF FAIL``: 17 checks passed (size, placement,
+structure, grid, crossings, equivalence, parasitics, corners, LVS, power,
+macros, routing, exceptions, constraints, SDC, RTL match and DRC) and four
+failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First routed run
+     - This run
+   * - slack, setup func SS
+     - -123.06 ps, 636 endpoints
+     - -61.72 ps, 58 endpoints (683 ps in all), worst from ``rst_fab_n``
+   * - slack, setup shift
+     - -4.53 ns from ``rst_fab_n``
+     - met
+   * - slack, hold FF and TT
+     - -35.7 ps and -20.0 ps
+     - -23.1 ps (223 endpoints) and -7.2 ps (48), fabric data inputs
+   * - electrical, slew at SS
+     - 230 pins, worst 593 ps
+     - 9 pins, worst 411 ps (hold buffers)
+   * - clocks, port skew at SS
+     - 58 ps against 50
+     - met
+   * - clocks, clock-pin slew at TT
+     - met
+     - 105.6 ps against 60 ps, 17 of 13,645 pins
+   * - ir
+     - 9.04% VDD, 10.33% VSS
+     - 9.96% VDD, 11.15% VSS (185 mW)
+   * - structure
+     - 78 unlisted pins
+     - met
+
+The hold misses at the fabric inputs and the slow hold buffers are what the
+ECO stage repairs, so they wait on its detailed route. The reset inputs need
+a shorter clock arrival than the tree gives (about 440 ps at SS), and the
+grid needs more metal at the feed points. The clock-pin slew misses are new
+with the builder's own wire buffering and were not looked at yet.
 
 Not run in this record: bench, coverage, mutants and gatesim (CI runs the
 first three on every landing), the scan shift simulation (not written), and

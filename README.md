@@ -30,7 +30,7 @@ clean-checkout sign-off run"). Function figures come from `make ci` at commit
 | SLVT share | at most 28% of instances | 3.9% (3,500 of 90,334) | `make final-checks`, 9ea62ff |
 | Outline | rectangle, 3:2 wide | core 277.02 x 184.68 um, die 283.50 x 189.00 um, 1.500 | `make place-checks`, 9ea62ff |
 | Starting utilization | 54% | 53.75% of 51,160 um2 | `make place-checks`, 9ea62ff |
-| Static IR drop, VDD and VSS | at most 3% | IR_RESULT | sign-off, 9ea62ff |
+| Static IR drop, VDD and VSS | at most 3% | VDD 9.96%, VSS 11.15% (185 mW workload) | sign-off, 9ea62ff |
 | Strap share of M6 tracks | at most 20% | 16.4% (473 of 2,886) | floorplan stage, 9ea62ff |
 | Strap share of M7 tracks | at most 20% | 16.3% (704 of 4,328) | floorplan stage, 9ea62ff |
 | Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks`, 9ea62ff |
@@ -54,7 +54,8 @@ the flow from the seven-layer kit through synthesis, floorplan, power grid,
 placement, scan stitching, clock trees and detailed routing with no overflow
 and no DRC violation; the final views (GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF, SDC). In the sign-off run, DRC, LVS, routing, grid, macros,
-placement, equivalence, RTL match, structure, crossings and power passed.
+placement, equivalence, RTL match, structure, crossings, power, port skew,
+constraints, exceptions and the SDC passed.
 
 Open (each is listed in `signoff/pending`):
 
@@ -65,6 +66,7 @@ Open (each is listed in `signoff/pending`):
   the 320 ps slew limit. The ECO stage repairs both on the routed database
   but its detailed route ran out of memory, so its result is not in the
   final database.
+* Clock-pin slew at TT is 105.6 ps on 17 of 13,645 clock pins against 60 ps.
 * Static IR drop is over its limit (see the table). OpenROAD's own analysis
   of a grid with bundled straps at each feed point gave 5.1% and 5.6%; it is
   not in the flow.
