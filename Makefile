@@ -15,6 +15,7 @@ help:
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include flow/scan_shift.mk
 
 # four-state reset check on the RTL in Icarus
 RTL_LIST = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
