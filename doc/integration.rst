@@ -109,7 +109,10 @@ every port. The one path with logic behind a pin runs from
 ``host_rsp_hdr_ready`` and ``host_rsp_dat_ready`` to the enables of the host
 response output registers. Each port is modelled with a ``BUFx4_ASAP7_75t_R``
 driver and a 10 fF load. The resets are asynchronous inputs and are
-synchronized inside the block.
+synchronized inside the block. Their path to the first synchronizer stage is
+bounded to one period with the clock latency left out, so their 500 ps
+outside delay counts from the clock edge at the source and not from the mean
+register arrival.
 
 Power
 -----

@@ -35,9 +35,9 @@ for {set chain 0} {$chain < 14} {incr chain} {
   lappend fabric_scan_in "scan_in\[$chain\]"
   lappend fabric_scan_out "scan_out\[$chain\]"
 }
-set fabric_south_inputs [get_ports [concat rst_fab_n scan_en $fabric_scan_in]]
+set fabric_scan_inputs [get_ports [concat scan_en $fabric_scan_in]]
 set fabric_south_outputs [get_ports $fabric_scan_out]
-set host_south_inputs [get_ports {rst_host_n scan_in[14] scan_in[15]}]
+set host_scan_inputs [get_ports {scan_in[14] scan_in[15]}]
 set host_south_outputs [get_ports {scan_out[14] scan_out[15]}]
 
 # clock domain crossings

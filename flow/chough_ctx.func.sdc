@@ -28,11 +28,19 @@ set_output_delay {*}$host -max 500 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
 # south edge, resets and scan
-set_input_delay {*}$fabric -max 500 $fabric_south_inputs
-set_input_delay {*}$fabric -min 0 $fabric_south_inputs
+set_input_delay {*}$fabric -max 500 $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
 set_output_delay {*}$fabric -max 500 $fabric_south_outputs
 set_output_delay {*}$fabric -min 0 $fabric_south_outputs
-set_input_delay {*}$host -max 500 $host_south_inputs
-set_input_delay {*}$host -min 0 $host_south_inputs
+set_input_delay {*}$host -max 500 $host_scan_inputs
+set_input_delay {*}$host -min 0 $host_scan_inputs
 set_output_delay {*}$host -max 500 $host_south_outputs
 set_output_delay {*}$host -min 0 $host_south_outputs
+
+# The reset inputs are bounded by set_max_delay with -ignore_clock_latency,
+# so their budget counts from the ideal clock edge. From the mean arrival it
+# would add the tree's latency to a bound that leaves latency out.
+set_input_delay -clock clk_fab -max 500 [get_ports rst_fab_n]
+set_input_delay -clock clk_fab -min 0 [get_ports rst_fab_n]
+set_input_delay -clock clk_host -max 500 [get_ports rst_host_n]
+set_input_delay -clock clk_host -min 0 [get_ports rst_host_n]

@@ -31,11 +31,11 @@ set_output_delay {*}$host -max 5000 $host_outputs
 set_output_delay {*}$host -min 0 $host_outputs
 
 # south edge, resets and scan
-set_input_delay {*}$fabric -max 5000 $fabric_south_inputs
-set_input_delay {*}$fabric -min 0 $fabric_south_inputs
+set_input_delay {*}$fabric -max 5000 [concat $fabric_scan_inputs [get_ports rst_fab_n]]
+set_input_delay {*}$fabric -min 0 [concat $fabric_scan_inputs [get_ports rst_fab_n]]
 set_output_delay {*}$fabric -max 5000 $fabric_south_outputs
 set_output_delay {*}$fabric -min 0 $fabric_south_outputs
-set_input_delay {*}$host -max 5000 $host_south_inputs
-set_input_delay {*}$host -min 0 $host_south_inputs
+set_input_delay {*}$host -max 5000 [concat $host_scan_inputs [get_ports rst_host_n]]
+set_input_delay {*}$host -min 0 [concat $host_scan_inputs [get_ports rst_host_n]]
 set_output_delay {*}$host -max 5000 $host_south_outputs
 set_output_delay {*}$host -min 0 $host_south_outputs

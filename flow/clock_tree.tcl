@@ -112,6 +112,54 @@ proc clock_buffer {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
+# leaf buffers
+# The builder left some leaf buffers of gated subtrees 40 to 80 um from their
+# registers, and after routing those registers saw up to 106 ps of clock slew
+# at the typical corner, against 60 ps. A buffer that drives registers only
+# and lies more than limit_um from their centre is moved to it.
+proc centre_leaf_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        lassign [pin_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        set xs {}
+        break
+      }
+    }
+    if {$driver eq "NULL" || ![llength $xs] || ![clock_buffer $driver]} {
+      continue
+    }
+
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $limit_um * $dbu} {
+      continue
+    }
+    $driver setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 107 "$moved leaf clock buffers moved to their registers"
+}
+
 # the first clock gate above a clock pin, or "" on the ungated tree
 proc gate_above {iterm} {
   set net [$iterm getNet]

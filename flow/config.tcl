@@ -102,6 +102,7 @@ set modes {func shift}
 set mode_sdc [dict create \
   func $root/flow/chough_ctx.func.sdc \
   shift $root/flow/chough_ctx.shift.sdc]
+set input_hold_margin_ps 30
 
 # wire estimates scaled against extraction
 # On the first routed database the kit's figures gave 56 ps of setup slack

@@ -45,6 +45,8 @@ clock_tree_synthesis \
   -distance_between_buffers 50 \
   -repair_clock_nets \
   -dont_use_dummy_load
+centre_leaf_buffers 10
+detailed_placement
 
 attach_macro_clocks $macro_clocks BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement

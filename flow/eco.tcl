@@ -117,24 +117,22 @@ if {[open_violations] == 0} {
   return
 }
 
-# What the flavours cannot mend gets buffers, and the nets that change are
-# routed again: placements are noted first to find them.
+# What the flavours cannot mend gets buffers, and the signal nets are routed
+# again. Placements are noted first to count the cells that change.
 set block [ord::get_db_block]
 set before_place {}
 foreach inst [$block getInsts] {
   dict set before_place [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# the incremental router starts from a global route of this session
+# the incremental router starts from the guides saved with the routed database
 global_route_settings
-global_route -congestion_report_file $out/congestion_start.rpt
-
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
-repair_timing -hold -hold_margin 2 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
 
 # Hold repair can leave a few endpoints behind (RSZ-0064), so each one left
@@ -173,42 +171,40 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# wires of nets whose cells moved, changed size or are new are routed again
-set touched {}
+# nets whose cells moved, changed size or are new
+set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_place $name]
-      && [dict get $before_place $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $before_place $name]
+      || [dict get $before_place $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    incr touched
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+utl::info FLW 132 "$touched cells new, moved or resized"
+
+# Every signal wire is routed again along the guides. Detailed routing over
+# the old wires rerouted the whole design on top of them (four million
+# violations), so the old wires go first.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 132 "[dict size $touched] nets routed again"
 
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+# fill goes in before detailed routing, so that the router sees it
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
 detailed_route \
   -output_drc $out/drc.rpt \
+  -droute_end_iter 64 \
   -verbose 1
 if {[check_antennas -report_file $out/antenna.rpt]} {
   utl::error FLW 133 "antenna violations after the change, see $out/antenna.rpt"
 }
-
-# Decap cells put in after routing can break spacing to wires, so the gaps
-# left by the change get plain filler only.
-filler_placement [lsearch -all -inline $fill_cells FILLER*]
-check_placement -verbose
-global_connect
 
 set violations [count_lines $out/drc.rpt {^\s*violation type:}]
 write_db $out/chough_ctx.odb

@@ -44,6 +44,9 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
+
+# hold buffers on long nets broke the slew limit at sign-off
+repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
