@@ -134,39 +134,17 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
+repair_design -slew_margin 10 -cap_margin 10
 
-# Hold repair can leave a few endpoints behind (RSZ-0064), so each one left
-# gets a buffer of its own ahead of the pin. On the fabric data inputs the
-# port registers sit later than the mean at FF and on it at SS, and buffers
-# there turned 2 ps of hold into 64 ps of setup at SS. A pin with less than
-# hold_buffer_setup_ps of setup slack is therefore left as it is.
-set hold_buffer_setup_ps 45
-set added 0
-for {set round 1} {$round <= 3} {incr round} {
-  set pins {}
-  set kept 0
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_full_name [$path pin]]
-    if {[get_property [get_pins $pin] slack_max] * 1.0 < $hold_buffer_setup_ps} {
-      incr kept
-      continue
-    }
-    lappend pins $pin
-  }
-  if {![llength $pins]} {
-    utl::info FLW 136 "round $round: $kept hold endpoints left for want of setup slack"
-    break
-  }
-  foreach pin [lsort -unique $pins] {
-    set name eco_hold_[incr added]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_out
-  }
-  utl::info FLW 131 "round $round: [llength $pins] hold endpoints buffered, $kept left for want of setup slack"
-}
+# Hold repair can leave endpoints behind (RSZ-0064), mostly fabric data
+# inputs whose port registers sit later than the mean clock arrival at FF and
+# on it at SS. A buffer of its own ahead of each such pin turned 2 ps of hold
+# into 64 ps of setup at SS on the 9ea62ff database, and querying each pin's
+# setup slack after the repair stopped OpenSTA on an assertion, so those
+# endpoints are left to the margins above.
 
 # Cells that were there before and kept their size stay where they are, so
-# that only new and resized cells move. Moved neighbours put their pins under other nets' wires, and
-# the detailed router then met four million violations.
+# that only new and resized cells move.
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
