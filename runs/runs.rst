@@ -74,6 +74,15 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0
      - 0 (router and sign-off DRC)
      - 12,501 (standard cells, 90,334 of them; SLVT 3.9%)
+   * - ``make signoff`` on a clean clone, ECO onwards again after its fix (run record "Second clean-checkout sign-off run")
+     - 051ab83, then 570a8a5 from the ECO
+     - final views and the whole ``signoff run``
+     - -13.0 after the ECO (sign-off +7.2)
+     - -32.2 after the ECO (sign-off 0)
+     - -16.3 at FF with the flow's extra 30 ps on inputs (sign-off +0.6)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 12,559 (standard cells, 91,233 of them; SLVT 4.1%)
 
 Records:
 
@@ -81,3 +90,4 @@ Records:
 * First placement of the full netlist
 * First routed run and trial sign-off
 * First clean-checkout sign-off run
+* Second clean-checkout sign-off run

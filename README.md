@@ -11,35 +11,42 @@ end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
 
-Routed layout of the clean-checkout `make signoff` run at commit 9ea62ff
-(final database written from the routed one), drawn by `flow/picture.tcl`.
+Final layout of the clean-checkout `make signoff` run at commit 570a8a5,
+drawn by `flow/picture.tcl`.
 
 ## Targets and results
 
-The design is not signed off. The figures below come from the first
-clean-checkout `make signoff` run at commit 9ea62ff, which stopped in the ECO
-stage, and from `signoff run --only logic,layout,decks,timing` on the final
-views that were then made from its routed database (run record "First
-clean-checkout sign-off run"). Function figures come from `make ci` at commit
-8756b5e.
+The design is not signed off. The figures below come from the second
+clean-checkout `make signoff` run (run record "Second clean-checkout sign-off
+run"). It ran from commit 051ab83 through routing and from commit 570a8a5,
+which changes only the ECO script, from the ECO stage to the end of
+`signoff run`. It ended `SIGNOFF FAIL` with 23 checks passed, IR drop and
+mutants open, slew failing on four pins, and the record check failing for
+want of committed figures (`runs/signoff.csv`, written afterwards by a
+`--record` run on the same build).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, every mode, SS with 5% OCV | slack of 0 or more | func SS -61.7 ps, 58 endpoints (reset inputs and internal paths); shift met | sign-off, 9ea62ff |
-| Hold, every mode, SS and FF | slack of 0 or more | FF -23.1 ps (223 endpoints), TT -7.2 ps (48), fabric input ports to their registers; SS met | sign-off, 9ea62ff |
-| SLVT share | at most 28% of instances | 3.9% (3,500 of 90,334) | `make final-checks`, 9ea62ff |
-| Outline | rectangle, 3:2 wide | core 277.02 x 184.68 um, die 283.50 x 189.00 um, 1.500 | `make place-checks`, 9ea62ff |
-| Starting utilization | 54% | 53.75% of 51,160 um2 | `make place-checks`, 9ea62ff |
-| Static IR drop, VDD and VSS | at most 3% | VDD 9.96%, VSS 11.15% (185 mW workload) | sign-off, 9ea62ff |
-| Strap share of M6 tracks | at most 20% | 16.4% (473 of 2,886) | floorplan stage, 9ea62ff |
-| Strap share of M7 tracks | at most 20% | 16.3% (704 of 4,328) | floorplan stage, 9ea62ff |
-| Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks`, 9ea62ff |
-| Response to decision | at most 7 clk_fab cycles | 3 (`bench_decision_cycles`) | `make ci`, 8756b5e |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | +7.2 ps (func SS); shift +766 ps | sign-off, 570a8a5 |
+| Hold, every mode, SS, TT and FF | slack of 0 or more | +0.6 ps (FF), +11.2 ps (TT), +18.4 ps (SS) | sign-off, 570a8a5 |
+| Clock-pin slew at TT | at most 60 ps | 51.5 ps | sign-off, 570a8a5 |
+| Port registers against the mean clock arrival | within 30 ps | 40.6 ps on clk_fab at SS (sign-off's limit of 50 ps passes), 20.7 ps on clk_host | sign-off, 570a8a5 |
+| Slew | at most 320 ps | 343 ps on 4 pins at SS | sign-off, 570a8a5 |
+| SLVT share | at most 28% of instances | 4.1% (3,729 of 91,233) | `make final-checks`, 570a8a5 |
+| Outline | rectangle, 3:2 wide | core 277.02 x 184.68 um, die 283.50 x 189.00 um, 1.500 | `make place-checks`, 570a8a5 |
+| Starting utilization | 54% | 53.75% of 51,160 um2 | `make place-checks`, 570a8a5 |
+| Static IR drop, VDD and VSS | at most 3% | VDD 9.05%, VSS 10.14% (185 mW workload) | sign-off, 570a8a5 |
+| Strap share of M6 tracks | at most 20% | 16.4% (473 of 2,886) | `make place-checks`, 570a8a5 |
+| Strap share of M7 tracks | at most 20% | 16.3% (704 of 4,328) | `make place-checks`, 570a8a5 |
+| Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks`, 570a8a5 |
+| Scan shift | every chain | 16 chains, 13,645 flops, every `scan_out` bit and every flop right | `make scan-shift`, 570a8a5 |
+| Four-state reset | no control output unknown | passes | `make four-state`, 570a8a5 |
+| Response to decision | at most 7 clk_fab cycles | 3 (`bench_decision_cycles`) | sign-off, 570a8a5 |
 | Retired-filter lookup | one cycle | one cycle by construction (matcher stage 1) | RTL |
-| Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | `make ci`, 8756b5e |
-| Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | `make ci`, 8756b5e |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 90,334 after routing | `make synth`, 9ea62ff |
-| SRAM macros | 21 | 21 | sign-off, 9ea62ff |
+| Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | sign-off, 570a8a5 |
+| Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | sign-off, 570a8a5 |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 91,233 after the ECO | sign-off, 570a8a5 |
+| SRAM macros | 21 | 21 | sign-off, 570a8a5 |
 
 ## Status
 
@@ -48,31 +55,31 @@ report, a review or a failing test.
 
 Closed: the specification, interface and review table; the RTL at full size;
 the testbench (12 runs, all passing, 256 Gb/s each way, decision in 3
-cycles) with line and branch coverage passing in CI; the protocol models
-(`make model`) and the reference model's tests; the four-state reset check;
-the flow from the seven-layer kit through synthesis, floorplan, power grid,
-placement, scan stitching, clock trees and detailed routing with no overflow
-and no DRC violation; the final views (GDS, LEF, Liberty at SS, TT and FF,
-netlist, SPEF, SDC). In the sign-off run, DRC, LVS, routing, grid, macros,
-placement, equivalence, RTL match, structure, crossings, power, port skew,
-constraints, exceptions and the SDC passed.
+cycles) with line and branch coverage of 99.5% and 99.4%; the protocol
+models (`make model`) and the reference model's tests; the four-state reset
+check; the scan shift simulation; the flow from the seven-layer kit through
+synthesis, floorplan, power grid, placement, scan stitching, clock trees,
+routing and the ECO with no overflow and no DRC violation; the final views
+(GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC). In sign-off, setup
+and hold in both modes at every corner, clock-pin slew, port skew, DRC, LVS,
+routing, grid, macros, placement, equivalence, RTL match, gate-level
+simulation, structure, crossings, power, constraints, exceptions and the SDC
+passed.
 
 Open (each is listed in `signoff/pending`):
 
-* Setup at SS misses by 61.7 ps on 58 endpoints. The reset inputs count from
-  the mean clock arrival (about 440 ps) plus 500 ps inside their 1 ns bound,
-  which leaves less than a flop's setup time.
-* Hold misses at FF and TT on fabric input ports, and nine hold buffers break
-  the 320 ps slew limit. The ECO stage repairs both on the routed database
-  but its detailed route ran out of memory, so its result is not in the
-  final database.
-* Clock-pin slew at TT is 105.6 ps on 17 of 13,645 clock pins against 60 ps.
-* Static IR drop is over its limit (see the table). OpenROAD's own analysis
-  of a grid with bundled straps at each feed point gave 5.1% and 5.6%; it is
-  not in the flow.
-* The scan shift simulation through every chain is not written, so
-  `make signoff` fails on it. The chain structure is checked by
-  `flow/checks/scan.py` only.
+* Static IR drop is over its limit (see the table). A grid with bundles of
+  three M6 and M7 straps at each feed point, wider M5 straps and more metal
+  over the west register files gave 3.91% and 4.47% in sign-off's ir on a
+  placed database, and its global route had no overflow. It is kept on the
+  local branch `ir-grid-dev`, has not been through detailed routing or DRC,
+  and is not in the flow. What remains sits over the register files along
+  the west and south edges, far from the feed lines.
+* Four pins are over the 320 ps slew limit (worst 343 ps at SS).
+* clk_fab port registers spread to 40.6 ps from the mean arrival against the
+  project's 30 ps. The fabric data registers sit on the ungated tree and the
+  reference register on a gated branch, and the two scale differently from
+  SS to FF, so hold at FF passes by only 0.6 ps.
 * Mutants: 25 of 30 caught in the general draw against a bar of 26 (18 of 20
   in control logic, which passes). The survivors are listed with their
   reasons.
@@ -90,7 +97,7 @@ Open (each is listed in `signoff/pending`):
 |---|---|
 | Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan to final database, timing |
-| Verilator | testbench |
+| Verilator | testbench, scan shift simulation |
 | Icarus Verilog | four-state reset simulation |
 | KLayout | GDS |
 | rumur | protocol models |
@@ -112,6 +119,7 @@ from it at build time.
 | `route` | global and detailed routing |
 | `final` | final database, GDS and reports (the default target) |
 | `final-checks` | SLVT share and geometry above M7 on the final layout |
+| `scan-shift` | scan shift simulation of the final netlist through every chain |
 | `views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `bench` | every testbench run on the RTL |
 | `model` | the Murphi protocol models, outside CI |
