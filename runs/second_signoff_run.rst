@@ -108,7 +108,10 @@ case, SLVT share (4.1%), nothing above M7 and its failing case.
 ``signoff run`` ended ``SIGNOFF FAIL`` with 23 checks passed. IR drop and
 mutants are open, and slew fails on four pins. The slack and clock checks
 passed every item and failed only because their pending rows had nothing
-left under them, and ``record`` had no committed figures yet.
+left under them, and ``record`` had no committed figures yet. With those
+rows removed (commit 6f50cb6), ``signoff run --record -j 12`` on the same
+build wrote ``runs/signoff.csv`` and ended ``SIGNOFF OPEN``: 25 checks
+passed, and IR drop, slew and mutants are open.
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,11 @@ clean-checkout `make signoff` run (run record "Second clean-checkout sign-off
 run"). It ran from commit 051ab83 through routing and from commit 570a8a5,
 which changes only the ECO script, from the ECO stage to the end of
 `signoff run`. It ended `SIGNOFF FAIL` with 23 checks passed, IR drop and
-mutants open, slew failing on four pins, and the record check failing for
-want of committed figures (`runs/signoff.csv`, written afterwards by a
-`--record` run on the same build).
+mutants open, slew failing on four pins, stale pending rows for setup, hold
+and clock slew, and the record check failing for want of committed figures.
+`signoff run --record` on the same build with the updated pending list
+(commit 6f50cb6) wrote `runs/signoff.csv` and ended `SIGNOFF OPEN`: 25
+checks passed, and IR drop, slew and mutants are open.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
