@@ -1019,7 +1019,9 @@ each reading the previous checkpoint and writing its own, driven by make.
    * - route
      - global and detailed routing
    * - eco
-     - changes on the routed database as scripts
+     - threshold-voltage swaps for setup, slew and hold repair on the routed
+       database, then a new detailed route of every signal net along the
+       saved guides
    * - final
      - GDS, LEF, Liberty for each corner, SPEF, netlist and SDC
 
