@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+# twice the planned 67,500 cells, the count of the frozen RTL at synthesis
+cells = 135000
 
 # corners
 [[corner]]
@@ -101,3 +102,8 @@ min = 256.0
 [[goal]]
 figure = "bench_max_decision_cycles"
 max = 7
+
+# outline frozen with the RTL: 283.50 x 189.00 um at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53600
