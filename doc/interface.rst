@@ -453,7 +453,7 @@ already marked is dropped. A replay sends the request again with a new
 generation, the original sequence number, the replay bit set and, for a
 write, the original beats, and increments the context's retry count. Replays
 do not need window space. When a new request and a replay are both ready they
-are sent in turn.
+are sent in turn. The order in which marked contexts are replayed is free.
 
 Every other response is dropped. A dropped DATA response's beats are discarded
 as they arrive, and its credits are returned. The reserved status is always
@@ -560,6 +560,47 @@ of ``clk_fab`` cycles from the cycle in which the header is valid on
 ``fab_rsp_hdr_credit``, less 2 for the input and credit output registers. It is
 measured on dropped responses whose credit is the only one queued. The design
 gives 3, and the specification's bound is 7.
+
+A replay leaves a fixed time after its NAK when nothing else is in flight.
+This holds for a NAK that marks a context while no other context is marked for
+replay and the block holds a request header credit and, for a write, two data
+credits, provided that no other header arrives on ``fab_rsp_hdr`` and no other
+request header is sent before the replay. The replay header is then valid on
+``fab_req_hdr`` exactly 15 cycles after the cycle in which the NAK was valid on
+``fab_rsp_hdr`` for a read, and 17 cycles after it for a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Read
+     - Write
+   * - capture to registered decision
+     - 3
+     - 3
+   * - pending bit, group and bit search, pick
+     - 4
+     - 4
+   * - context read from its bank
+     - 4
+     - 4
+   * - retry count written back
+     - 2
+     - 2
+   * - both beats read from the replay store
+     - 
+     - 2
+   * - egress grant and output register
+     - 2
+     - 2
+   * - total
+     - 15
+     - 17
+
+A response to the same context bank or index, a new request, a missing credit
+or another marked context can make a replay leave later than this. Another
+marked context in the same group of 16 indices can also make it leave up to
+two cycles earlier, because the search may already be on that group.
 
 ``req_gbps`` is 256 times the number of beats on ``fab_req_dat`` over a steady
 window, divided by the window's length in ns. ``rsp_gbps`` is the same for beats

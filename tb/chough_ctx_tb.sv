@@ -178,6 +178,12 @@ module chough_ctx_tb;
   int live_contexts;
   response_t retired_tags[$];
 
+  // a replay timed from its NAK
+  int timed_index;
+  longint timed_due;
+  longint timed_nak;
+  int timed_replays;
+
   // link model
   int req_hdr_avail;
   int req_dat_avail;
@@ -273,8 +279,8 @@ module chough_ctx_tb;
     if (decision_seen) begin
       $display("FIGURE decision_cycles %0d", decision_max);
     end
-    $display("requests accepted %0d, answered %0d, lost to resets %0d; fabric sends %0d new, %0d replays; responses delivered %0d, dropped %0d, retry-limit errors %0d",
-             accepted_count, answered_count, lost_count, new_requests, replays, delivered, dropped, nak_errors);
+    $display("requests accepted %0d, answered %0d, lost to resets %0d; fabric sends %0d new, %0d replays (%0d timed); responses delivered %0d, dropped %0d, retry-limit errors %0d",
+             accepted_count, answered_count, lost_count, new_requests, replays, timed_replays, delivered, dropped, nak_errors);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -309,6 +315,7 @@ module chough_ctx_tb;
     settings_pending.delete();
     fabric_beats.delete();
     retired_tags.delete();
+    timed_index = -1;
     index_of.delete();
     live_contexts = 0;
     responses.delete();
@@ -415,6 +422,7 @@ module chough_ctx_tb;
     delivered = 0;
     dropped = 0;
     nak_errors = 0;
+    timed_replays = 0;
     orphan_issues = 0;
     for (int dest = 0; dest < DESTINATIONS; dest++) begin
       dest_latency[dest] = 0;
@@ -1035,6 +1043,37 @@ module chough_ctx_tb;
     auto_response(index);
   endfunction
 
+  // replay latency
+  // Only the NAK of the one context waiting for a replay is timed, and only
+  // while the block holds the replay's credits. Another header at either
+  // fabric port before the replay ends the timing, since it can delay it.
+  function automatic int marked_contexts();
+    int count = 0;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      count += int'(contexts[index].marked);
+    end
+    return count;
+  endfunction
+
+  function automatic void time_replay(int index, longint cycle);
+    bit write = contexts[index].opcode == OP_WRITE;
+    if (marked_contexts() != 1 || req_hdr_avail <= 0 || (write && req_dat_avail - fabric_beats.size() < 2)) begin
+      return;
+    end
+    timed_index = index;
+    timed_nak = cycle;
+    timed_due = cycle + (write ? REPLAY_WRITE_CYCLES : REPLAY_READ_CYCLES);
+  endfunction
+
+  function automatic void replay_timed(longint cycle);
+    if (cycle != timed_due) begin
+      fail($sformatf("replay of index %0d (%s) left %0d cycles after its NAK with no other replay waiting, no other fabric header in between and its credits held, expected %0d",
+                     timed_index, opcode_name(contexts[timed_index].opcode), cycle - timed_nak, timed_due - timed_nak));
+    end
+    timed_replays++;
+    timed_index = -1;
+  endfunction
+
   function automatic void replay_request(bit [127:0] header);
     bit [1:0] opcode = header[1:0];
     int index = int'(header[11:3]);
@@ -1086,6 +1125,10 @@ module chough_ctx_tb;
     if (header[1:0] == OP_WRITE && req_dat_avail - fabric_beats.size() < 2) begin
       fail($sformatf("write sent holding %0d data credits for %0d beats owed", req_dat_avail, fabric_beats.size() + 2));
     end
+    if (timed_index >= 0 && header[2] && int'(header[11:3]) == timed_index) begin
+      replay_timed(fab_cycle);
+    end
+    timed_index = -1;
     if (header[2]) begin
       replay_request(header);
     end else begin
@@ -1225,6 +1268,7 @@ module chough_ctx_tb;
     if (probe_armed) begin
       probe_armed = 0;
     end
+    timed_index = -1;
     // only a decision that acts hides later copies of its tag
     if (match && (item.status == FAB_ACK || item.status == FAB_DATA)) begin
       decided_at[{item.index, item.gen}] = cycle;
@@ -1250,6 +1294,7 @@ module chough_ctx_tb;
       end else begin
         contexts[item.index].marked = 1;
         outcome = "marks for replay";
+        time_replay(int'(item.index), cycle);
       end
     end else begin
       dropped++;
@@ -1417,6 +1462,11 @@ module chough_ctx_tb;
       if (measure_fab_from >= 0 && fab_cycle > measure_fab_from && fab_cycle <= measure_fab_to) begin
         measured_req_beats++;
       end
+    end
+    if (timed_index >= 0 && fab_cycle >= timed_due) begin
+      fail($sformatf("replay of index %0d (%s) not sent %0d cycles after its NAK with no other replay waiting, no other fabric header in between and its credits held",
+                     timed_index, opcode_name(contexts[timed_index].opcode), timed_due - timed_nak));
+      timed_index = -1;
     end
     if (hdr_credit_now) begin
       req_hdr_avail++;

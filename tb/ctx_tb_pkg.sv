@@ -24,6 +24,10 @@ package ctx_tb_pkg;
   localparam int DEFAULT_WINDOW = 32;
   localparam int DEFAULT_LIMIT = 4;
 
+  // replay latency from the NAK's cycle on fab_rsp_hdr with nothing else in flight
+  localparam int REPLAY_READ_CYCLES = 15;
+  localparam int REPLAY_WRITE_CYCLES = 17;
+
   typedef struct packed {
     bit [31:0]  serial;
     bit [1:0]   opcode;

@@ -367,12 +367,12 @@ task automatic test_generations();
       fail("a request went out while all 512 contexts were outstanding");
     end
 
-    // replays from the top indices while nothing else is pending, then from two far-apart ones
+    // replays from the top indices one at a time, each timed from its NAK, then from far-apart ones
     if (round == 0) begin
       spread.delete();
       foreach (held[position]) begin
         if (index_of[held[position]] >= CONTEXTS - 16) begin
-          respond(held[position], FAB_NAK, 2 + 5 * spread.size());
+          respond(held[position], FAB_NAK, 2 + 24 * spread.size());
           spread.push_back(held[position]);
         end
       end

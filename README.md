@@ -57,7 +57,8 @@ report, a review or a failing test.
 
 Closed: the specification, interface and review table; the RTL at full size;
 the testbench (12 runs, all passing, 256 Gb/s each way, decision in 3
-cycles) with line and branch coverage of 99.5% and 99.4%; the protocol
+cycles) with line and branch coverage of 99.5% and 99.4% and 26 of 30
+mutants caught (18 of 20 in control logic); the protocol
 models (`make model`) and the reference model's tests; the four-state reset
 check; the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
@@ -82,9 +83,6 @@ Open (each is listed in `signoff/pending`):
   project's 30 ps. The fabric data registers sit on the ungated tree and the
   reference register on a gated branch, and the two scale differently from
   SS to FF, so hold at FF passes by only 0.6 ps.
-* Mutants: 25 of 30 caught in the general draw against a bar of 26 (18 of 20
-  in control logic, which passes). The survivors are listed with their
-  reasons.
 * The cell count is 67,491 against the requirements' estimate of about
   48,000. The locked limits plan 96,000 cells, which misstates the
   requirements.
@@ -124,6 +122,7 @@ from it at build time.
 | `scan-shift` | scan shift simulation of the final netlist through every chain |
 | `views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
 | `bench` | every testbench run on the RTL |
+| `bench-case` | the testbench on a copy of the RTL with the retry group search stuck, which must fail on replay timing |
 | `model` | the Murphi protocol models, outside CI |
 | `ci` | what CI runs |
 | `signoff` | the whole build from a clean checkout and every sign-off check |
