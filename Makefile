@@ -10,7 +10,7 @@ export ROOT BUILD
 all: final
 
 help:
-	@echo "targets: kit synth floorplan place cts route final views ci signoff bench model"
+	@echo "targets: kit synth floorplan place cts route final views handoff views-check ci signoff bench model"
 
 include flow/flow.mk
 include tb/bench.mk
@@ -38,9 +38,12 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/chough_ctx.odb
 
 # the whole build from the kit to GDS, then sign-off and the project's own checks
-# Every own check runs even when one before it fails, and sign-off runs last.
+# Every own check runs even when one before it fails. The hand-off set and its
+# checks come after sign-off, because the feed-point currents are taken from
+# its IR analysis.
 SIGNOFF_JOBS ?= 8
 OWN_CHECKS := four-state place-checks scan-shift scan-shift-case final-checks final-checks-case
+HANDOFF_CHECKS := handoff views-check views-check-case
 
 signoff:
 	$(MAKE) final
@@ -49,4 +52,7 @@ signoff:
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status

@@ -8,34 +8,135 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
+Figures marked with a run come from the clean-checkout run at commit 570a8a5
+(run record "Second clean-checkout sign-off run"). Those of the views come
+from ``make views-check`` on that run's final database. They will change with
+the next full run.
+
+Footprint and pins
+------------------
+
+The outline is a rectangle of 283.5 um by 189.0 um (core 277.02 um by
+184.68 um), with the origin at its lower left corner. Every signal pin is a
+0.024 um by 0.24 um rectangle that touches the outline. The side-edge pins are
+on M4 and the south-edge pins on M5, as the Interface chapter gives for each
+port (Ports). Nothing is placed on the north edge.
+
+.. list-table:: Pin map, positions in um along the edge
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Span
+   * - west
+     - M4
+     - ``host_req_hdr``, ``host_req_hdr_ready``, ``host_req_hdr_valid``
+     - y 153.3 to 186.7
+   * - west
+     - M4
+     - ``host_req_dat``, ``host_req_dat_ready``, ``host_req_dat_valid``,
+       ``host_fabric_up``
+     - y 86.2 to 153.0
+   * - west
+     - M4
+     - ``host_rsp_hdr``, ``host_rsp_hdr_ready``, ``host_rsp_hdr_valid``
+     - y 69.1 to 85.9
+   * - west
+     - M4
+     - ``host_rsp_dat``, ``host_rsp_dat_ready``, ``host_rsp_dat_valid``
+     - y 2.3 to 68.8
+   * - east
+     - M4
+     - ``fab_req_hdr``, ``fab_req_hdr_credit``, ``fab_req_hdr_valid``
+     - y 153.2 to 186.7
+   * - east
+     - M4
+     - ``fab_req_dat``, ``fab_req_dat_credit``, ``fab_req_dat_valid``
+     - y 86.3 to 153.0
+   * - east
+     - M4
+     - ``fab_rsp_hdr``, ``fab_rsp_hdr_credit``, ``fab_rsp_hdr_valid``
+     - y 69.2 to 86.1
+   * - east
+     - M4
+     - ``fab_rsp_dat``, ``fab_rsp_dat_credit``, ``fab_rsp_dat_valid``
+     - y 2.3 to 68.9
+   * - south
+     - M5
+     - ``clk_host``, ``rst_host_n``, ``scan_in`` and ``scan_out`` of chains
+       14 and 15
+     - x 4.1 to 13.2
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 0 to 6
+     - x 18.5 to 135.3
+   * - south
+     - M5
+     - ``rst_fab_n``, ``clk_fab``, ``scan_en``
+     - x 141.1 to 142.4
+   * - south
+     - M5
+     - ``scan_in`` and ``scan_out`` of chains 7 to 13
+     - x 148.6 to 275.4
+
+On the side edges each bus runs downwards from bit 0 at the top of its group,
+and its valid, ready or credit pins follow below it.
+
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database.
+``make handoff`` builds the hand-off set from the final database into
+``build/final``, and ``make views-check`` checks it. Both run at the end of
+``make signoff``, after the sign-off command, because the feed-point currents
+come from its IR analysis.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the full layout on the seven-layer stack
+     - ``chough_ctx.gds``
+     - the full layout, streamed with the seven-layer layer map
    * - LEF
-     - abstract with the signal pins on the edges, VDD and VSS pins on the
-       M7 straps, and M1 to M7 blocked elsewhere
+     - ``chough_ctx.lef``
+     - abstract with the outline, the signal pins, VDD and VSS pins on M7 at
+       the feed points, and M1 to M7 blocked over the whole outline
    * - Liberty
-     - one timing model for each corner (SS, TT, FF), each written in a
-       session of its own and from an SDC without a driving cell, so that the
-       fast view carries the fast clock-to-output
+     - ``chough_ctx_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one timing model for each corner, each written in a session of its
+       own, from constraints without a driving cell on the clock ports
    * - netlist
-     - the final Verilog netlist with scan
+     - ``chough_ctx.v``
+     - the final Verilog netlist with scan, without fill, decap and tap cells
    * - SPEF
-     - parasitics of the final layout for each corner
+     - ``chough_ctx_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the final layout (the kit has one set of extraction
+       rules, so the three files are equal)
    * - SDC
-     - the constraints of each mode (``func`` and ``shift``)
+     - ``chough_ctx.func.sdc``, ``chough_ctx.shift.sdc``
+     - the constraints of each mode as read and written out by OpenSTA
+   * - feed points
+     - ``chough_ctx.feeds.csv``
+     - every VDD and VSS feed point on M7 with its current
 
-The timing models and every figure that rests on the SRAM macros are
-estimates, because the macros have a typical timing view only.
+The flow's own SDC sources a helper of the sign-off command to find the mean
+clock arrival. The hand-off SDC files are written after that helper has
+resolved every port budget to a ``-reference_pin`` on a register clock pin,
+so they read in plain OpenSTA with the netlist and the cell libraries alone.
+They are resolved with the slow corner's parasitics. Sign-off picks the
+register nearest the mean at each corner, which is another register at TT and
+FF, within the port skew given below.
+
+``make views-check`` compares the LEF with the port table of the Interface
+chapter (edge and layer of every pin) and with the feed-point list, reads
+both SDC files in plain OpenSTA, and times every port with each corner's
+model against the flat block with its SPEF. It fails when a view is missing
+or a report can't be read. ``make views-check-case`` shows that it fails on
+a pin moved to another edge and layer, on a setup arc 60 ps short and on a
+missing model.
 
 Clocks
 ------
@@ -56,21 +157,89 @@ Clocks
      - south edge, under the west strip
      - from a separate source, asynchronous to ``clk_fab``
 
-Port budgets count from the mean clock arrival at the block's port registers,
-so the clock insertion delay given by the Liberty model must be balanced
-against the registers of the link layer and the host side. The setup
-uncertainty is 30 ps and the hold uncertainty 10 ps on each clock.
+Port budgets count from the mean clock arrival at the block's port registers.
+The top must therefore balance its own registers on each channel against that
+arrival, which the table gives as the early and late arrival at the register
+that the hand-off SDC names. The models' insertion range covers every
+register of the block and is wider. The port registers of ``clk_fab`` spread
+40.6 ps about the mean at SS and those of ``clk_host`` 20.7 ps (run at
+570a8a5). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
+each clock.
 
-Resets and power-up
--------------------
+.. list-table:: Clock arrival in ps, early to late, with 5% OCV (views of the run at 570a8a5)
+   :header-rows: 1
 
-Both clocks must run whenever either reset is asserted. At power-up both
-resets are asserted together for the minimum length that the Interface
-chapter gives (Resets), and they may then be released in either order. The
-host sends nothing until ``host_fabric_up`` rises. The link layer must be
-reset by ``rst_fab_n`` too, and it fills the block's request credits after its
-own reset. The block advertises its response credits once it has reopened.
-The Interface chapter also gives what a reset of one side alone does.
+   * - Corner
+     - ``clk_fab`` port registers
+     - ``clk_fab`` model insertion
+     - ``clk_host`` port registers
+     - ``clk_host`` model insertion
+   * - SS
+     - 378.6 to 441.4
+     - 318.2 to 433.9
+     - 237.7 to 280.5
+     - 201.6 to 253.3
+   * - TT
+     - 285.8 to 331.8
+     - 248.8 to 342.6
+     - 179.9 to 211.5
+     - 157.4 to 203.7
+   * - FF
+     - 234.5 to 271.3
+     - 208.2 to 294.0
+     - 148.6 to 173.8
+     - 130.2 to 174.9
+
+Timing models
+-------------
+
+Each model already carries the block's on-chip variation (5% on cells and
+nets, 10% on the SRAM macros) and none of its clock uncertainty. A top that
+derates its cells must set a derate of 1.0 on the block's instances to avoid
+counting it twice. The models were written without a driving cell on the
+clock ports, so the top's own clock driver is counted once.
+
+The models are not fit to judge hold. OpenSTA's ``write_timing_model`` gives
+each output one clock-to-output arc, which early analysis reads as well, and
+its hold arcs read better than the flat block. The table gives the largest
+difference per corner between the model and the flat block with its SPEF,
+with the hand-off SDC on both sides and the port budgets counted from the
+clock edge, since a model has no inner register to refer to. A positive
+figure means the model shows more slack than the layout has.
+
+.. list-table:: Model against flat block, largest difference in ps (views of the run at 570a8a5)
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Clock-to-output, late
+     - Clock-to-output, early
+   * - SS
+     - +23.8 (``scan_in[10]``)
+     - +45.7 (``fab_rsp_dat[58]``)
+     - +14.5 (``host_req_hdr_ready``)
+     - +78.8 (``fab_req_dat[27]``)
+   * - TT
+     - +21.5 (``scan_in[10]``)
+     - +29.1 (``scan_in[10]``)
+     - +8.1 (``scan_out[11]``)
+     - +60.0 (``fab_req_dat[27]``)
+   * - FF
+     - +19.7 (``scan_in[10]``)
+     - +20.8 (``scan_in[10]``)
+     - +6.0 (``fab_req_dat[43]``)
+     - +48.0 (``fab_req_dat[27]``)
+
+``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
+so these views fail it, and the miss stands in the pending list. Until the
+models improve, a top must be signed off with the block flat (netlist, SPEF
+and hand-off SDC, with ``read_spef -path`` for each instance) for setup and
+hold on the port paths, and may use the models for planning with at least
+the margins above. The reset inputs are left out of the comparison. Their
+bound leaves the clock latency out (see Ports and budgets), and a model's
+setup arc cannot express that, so their budget must be met against the
+hand-off SDC.
 
 Ports and budgets
 -----------------
@@ -114,16 +283,138 @@ bounded to one period with the clock latency left out, so their 500 ps
 outside delay counts from the clock edge at the source and not from the mean
 register arrival.
 
+Resets and power-up
+-------------------
+
+Both clocks must run whenever either reset is asserted. Each reset must be
+held for at least 16 cycles of ``clk_fab`` and 16 cycles of ``clk_host``. At
+power-up both resets are asserted together for that long, and they may then
+be released in either order. The host sends nothing until ``host_fabric_up``
+rises. The link layer must be reset by ``rst_fab_n`` too, and it fills the
+block's request credits after its own reset. The block advertises its
+response credits once it has reopened.
+
+Either reset may also be asserted alone. The Interface chapter (Resets)
+gives the cycle bounds for each case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect when asserted alone
+   * - ``rst_fab_n``
+     - Clears every context, the free list, the generations, the retired
+       filter and the credit counters, and rewrites the window table.
+       ``host_fabric_up`` falls, every request not yet answered is lost, and
+       the FIFOs are emptied without delivery. The link layer is reset with
+       it.
+   * - ``rst_host_n``
+     - Empties the ingress and response FIFOs and marks every allocated
+       context orphaned. The fabric side goes on, retires the orphaned
+       contexts and drops their responses, returning the credits.
+
+While either reset acts and until the FIFOs are empty on both sides, the host
+channels accept nothing and ``host_fabric_up`` is low. ``host_fabric_up``
+rises once the fabric side is out of reset, its FIFOs are empty and the
+window table is initialized. It is the host's only signal that the block will
+take requests, and its fall tells the host that every outstanding request is
+lost.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in`` to ``scan_out`` with ``scan_en`` high and
+both clocks at 100 MHz. No chain crosses between the clocks. The scan flops
+have only an inverted output, so a chain may invert between its ends.
+
+.. list-table:: Chains (``make scan-shift``, run at 570a8a5)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Polarity
+   * - 0, 2, 4, 7, 9, 11
+     - ``clk_fab``
+     - 841
+     - inverting
+   * - 1, 3, 5, 6, 8, 10, 12, 13
+     - ``clk_fab``
+     - 842
+     - non-inverting
+   * - 14
+     - ``clk_host``
+     - 931
+     - inverting
+   * - 15
+     - ``clk_host``
+     - 932
+     - non-inverting
+
+A shift needs 932 pulses on ``clk_host`` and 842 on ``clk_fab`` to pass a
+pattern through. The shift mode is timed with ``chough_ctx.shift.sdc``: both
+clocks at 10 ns, ``scan_en`` held at 1, both resets held high, and half the
+period outside the block on every port. Note that OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1, so in plain
+OpenSTA the registers behind the gates are left untimed in this mode (about
+11,600 endpoints). The sign-off command times them.
+
 Power
 -----
 
 The block has one supply pair, VDD and VSS. The package redistribution layer
-must feed both nets at the M7 straps on a 40 um pitch, at the points listed as
-``power.sources`` in the block's sign-off configuration (about 24 points on
-each net). The block takes the whole 3% static drop budget from those points
-inward. Any drop in the redistribution layer and the package comes on top of
-it and is the chip's to budget. The macros draw 33 mW together, and the block
-about 63 mW at 1.0 GHz (estimate, until the workload run gives a figure).
+feeds them on the M7 straps on a lattice of about 40 um for each net, each
+point on the strap nearest its lattice position, with the VSS points set
+between the VDD points. There are 35 points on each net. The LEF gives each
+point as a 0.544 um square pin on its strap, and ``chough_ctx.feeds.csv``
+lists the points with their current. The currents were taken from the sign-off
+command's own static IR analysis at the workload's power (its per-resistor
+currents), not from a separate run of ``analyze_power_grid``.
+
+.. list-table:: Supply at the workload's power (sign-off, run at 570a8a5)
+   :header-rows: 1
+
+   * - Net
+     - Power
+     - Current
+     - Current per feed point
+     - Block's own static drop
+   * - VDD
+     - 185 mW at 0.7 V
+     - 264 mA
+     - 3.8 to 18.0 mA
+     - 63.4 mV (9.05%)
+   * - VSS
+     - 185 mW at 0.7 V
+     - 264 mA
+     - 1.3 to 22.0 mA
+     - 71.0 mV (10.14%)
+
+The block's drop counts from the feed points inward. Any drop in the
+redistribution layer and the package comes on top of it, and the
+specification's 3% limit is shared between the levels. The block's drop is
+over the whole limit today, which stands in the pending list. The feed points
+at the west end, nearest the register files, carry the most current.
+
+Metal stack and kit
+-------------------
+
+The block is built on the seven-layer stack that ``make kit`` derives from the
+installed ASAP7 kit at build time. It copies the technology LEF, the RC data
+and the KLayout layer map into ``build/kit`` without M8, M9, V7, V8, V9 and
+the pad layer, so that every stage reads only M1 to M7 and the kit's DRC and
+LVS decks apply unchanged. The GDS is streamed with that layer map and holds
+no shape above M7 (``make final-checks``). A top on the same stack must build
+its own kit the same way.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing and power view only, which every
+corner reuses with a 10% derate on its delays. Every figure that rests on
+them is therefore an estimate: the timing models, the clock arrivals above,
+the block's internal slack and hold, the workload's power (134 mW of the
+185 mW is in the macros), the feed-point currents and the static drop.
 
 Link layer
 ----------
@@ -152,12 +443,3 @@ chapter. In particular it must:
 * Configure each destination's window so that its requests outstanding over
   the round trip stay within it, as the Specification chapter derives
   (Latency and throughput).
-
-Scan
-----
-
-Sixteen chains run from ``scan_in`` to ``scan_out`` with ``scan_en`` high and
-both clocks at 100 MHz. Chains 0 to 13 are clocked by ``clk_fab`` and chains
-14 and 15 by ``clk_host``. The scan flops have only an inverted output, so a
-chain may invert between its ends. The scan shift check reports each chain's
-length and polarity. No chain crosses between the clocks.

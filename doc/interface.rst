@@ -26,198 +26,231 @@ valid before it raises ready.
      - Width
      - Clock
      - Edge
+     - Layer
      - Function
    * - ``clk_fab``
      - in
      - 1
      - 
      - south
+     - M5
      - fabric clock, 1.0 GHz
    * - ``clk_host``
      - in
      - 1
      - 
      - south
+     - M5
      - host clock, 1.0 GHz, asynchronous to ``clk_fab``
    * - ``rst_fab_n``
      - in
      - 1
      - async
      - south
+     - M5
      - fabric-side reset, active low
    * - ``rst_host_n``
      - in
      - 1
      - async
      - south
+     - M5
      - host-side reset, active low
    * - ``host_req_hdr_valid``
      - in
      - 1
      - clk_host
      - west
+     - M4
      - request header valid
    * - ``host_req_hdr``
      - in
      - 128
      - clk_host
      - west
+     - M4
      - request header
    * - ``host_req_hdr_ready``
      - out
      - 1
      - clk_host
      - west
+     - M4
      - request header accepted when high with valid
    * - ``host_req_dat_valid``
      - in
      - 1
      - clk_host
      - west
+     - M4
      - write data beat valid
    * - ``host_req_dat``
      - in
      - 256
      - clk_host
      - west
+     - M4
      - write data beat
    * - ``host_req_dat_ready``
      - out
      - 1
      - clk_host
      - west
+     - M4
      - write data beat accepted when high with valid
    * - ``host_rsp_hdr_valid``
      - out
      - 1
      - clk_host
      - west
+     - M4
      - response header valid
    * - ``host_rsp_hdr``
      - out
      - 64
      - clk_host
      - west
+     - M4
      - response header
    * - ``host_rsp_hdr_ready``
      - in
      - 1
      - clk_host
      - west
+     - M4
      - host takes the response header
    * - ``host_rsp_dat_valid``
      - out
      - 1
      - clk_host
      - west
+     - M4
      - read data beat valid
    * - ``host_rsp_dat``
      - out
      - 256
      - clk_host
      - west
+     - M4
      - read data beat
    * - ``host_rsp_dat_ready``
      - in
      - 1
      - clk_host
      - west
+     - M4
      - host takes the data beat
    * - ``host_fabric_up``
      - out
      - 1
      - clk_host
      - west
+     - M4
      - the fabric side is out of reset and initialized
    * - ``fab_req_hdr_valid``
      - out
      - 1
      - clk_fab
      - east
+     - M4
      - fabric request header valid
    * - ``fab_req_hdr``
      - out
      - 128
      - clk_fab
      - east
+     - M4
      - fabric request header
    * - ``fab_req_hdr_credit``
      - in
      - 1
      - clk_fab
      - east
+     - M4
      - one request header credit returned
    * - ``fab_req_dat_valid``
      - out
      - 1
      - clk_fab
      - east
+     - M4
      - fabric write data beat valid
    * - ``fab_req_dat``
      - out
      - 256
      - clk_fab
      - east
+     - M4
      - fabric write data beat
    * - ``fab_req_dat_credit``
      - in
      - 1
      - clk_fab
      - east
+     - M4
      - one request data credit returned
    * - ``fab_rsp_hdr_valid``
      - in
      - 1
      - clk_fab
      - east
+     - M4
      - fabric response header valid
    * - ``fab_rsp_hdr``
      - in
      - 64
      - clk_fab
      - east
+     - M4
      - fabric response header
    * - ``fab_rsp_hdr_credit``
      - out
      - 1
      - clk_fab
      - east
+     - M4
      - one response header credit returned to the link
    * - ``fab_rsp_dat_valid``
      - in
      - 1
      - clk_fab
      - east
+     - M4
      - fabric read data beat valid
    * - ``fab_rsp_dat``
      - in
      - 256
      - clk_fab
      - east
+     - M4
      - fabric read data beat
    * - ``fab_rsp_dat_credit``
      - out
      - 1
      - clk_fab
      - east
+     - M4
      - one response data credit returned to the link
    * - ``scan_en``
      - in
      - 1
      - both
      - south
+     - M5
      - scan shift enable, low in functional use
    * - ``scan_in``
      - in
      - 16
      - both
      - south
+     - M5
      - scan chain inputs, chains 0 to 13 on ``clk_fab``, 14 and 15 on ``clk_host``
    * - ``scan_out``
      - out
      - 16
      - both
      - south
+     - M5
      - scan chain outputs, low in the RTL and wired to the chains by the flow
 
 Header formats

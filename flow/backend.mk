@@ -11,7 +11,7 @@ BACKEND_TCL := flow/config.tcl flow/backend.tcl flow/chough_ctx.func.sdc flow/ch
 
 export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR PLACE_DIR
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views feeds
 
 # clock trees and timing repair
 cts: $(CTS_DIR)/chough_ctx.odb
@@ -37,16 +37,59 @@ $(ECO_DIR)/chough_ctx.odb: $(ROUTE_DIR)/chough_ctx.odb flow/eco.tcl $(BACKEND_TC
 # final database, GDS, netlist, constraints and abstract
 final: $(FINAL_DIR)/chough_ctx.gds views
 
-$(FINAL_DIR)/chough_ctx.gds: $(ECO_DIR)/chough_ctx.odb flow/final.tcl flow/stream_gds.py $(BACKEND_TCL)
+$(FINAL_DIR)/chough_ctx.gds: $(ECO_DIR)/chough_ctx.odb $(FLOORPLAN_DIR)/power_sources.toml flow/final.tcl flow/stream_gds.py $(BACKEND_TCL)
 	@mkdir -p $(@D)
 	$(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/final.log flow/final.tcl
 
-# Liberty and SPEF, one session a corner
-views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib)
+# Liberty and SPEF, one session a corner, then each mode's written SDC
+MODE_NAMES := func shift
+MODE_SDCS := $(foreach mode,$(MODE_NAMES),$(FINAL_DIR)/chough_ctx.$(mode).sdc)
+
+views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib) $(MODE_SDCS)
 
 $(FINAL_DIR)/chough_ctx_%.lib: $(FINAL_DIR)/chough_ctx.gds
 	CORNER=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/views_$*.log flow/final.tcl
 
+$(MODE_SDCS): $(FINAL_DIR)/chough_ctx.%.sdc: $(FINAL_DIR)/chough_ctx_SS.lib flow/chough_ctx.%.sdc
+	MODE=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/sdc_$*.log flow/final.tcl
+
+# feed-point currents from sign-off's static IR analysis at the workload's power
+SIGNOFF_DIR ?= $(ROOT)/build/signoff/chough_ctx
+FEEDS := $(FINAL_DIR)/chough_ctx.feeds.csv
+
+.PHONY: handoff views-check views-check-case
+feeds: $(FEEDS)
+
+$(FEEDS): $(FLOORPLAN_DIR)/power_sources.toml $(SIGNOFF_DIR)/ir/VDD.current.csv $(SIGNOFF_DIR)/ir/VSS.current.csv flow/feed_currents.py
+	$(PYTHON) flow/feed_currents.py $(FLOORPLAN_DIR)/power_sources.toml $(SIGNOFF_DIR)/ir $@
+
+# the whole hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC and feed points
+handoff: final feeds
+
+# views against the flat block and the interface
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+
+views-check: handoff
+	$(PYTHON) flow/checks/views.py $(FINAL_DIR) doc/interface.rst $(VIEWS_CHECK_DIR)
+
+# a copy of the views with a pin on the wrong edge and layer and one setup arc
+# 60 ps short must fail on both findings, and one without the FF model must fail
+VIEWS_CASE_DIR := $(BUILD)/views_case
+
+views-check-case: handoff
+	$(PYTHON) tests/cases/damaged_views.py $(FINAL_DIR) $(VIEWS_CASE_DIR)/final
+	@if $(PYTHON) flow/checks/views.py $(VIEWS_CASE_DIR)/final doc/interface.rst $(VIEWS_CASE_DIR)/check > $(VIEWS_CASE_DIR)/check.log 2>&1; then \
+	  echo "FAIL views-check-case: the damaged views passed"; exit 1; \
+	elif grep -q '^FAIL lef: host_req_hdr_valid' $(VIEWS_CASE_DIR)/check.log && grep -q '^FAIL timing SS: setup reads better .* at fab_rsp_hdr_valid (' $(VIEWS_CASE_DIR)/check.log; then \
+	  echo "PASS views-check-case: the check fails on the moved pin and the short setup arc"; \
+	else echo "FAIL views-check-case: the check failed, but not on both damaged views"; cat $(VIEWS_CASE_DIR)/check.log; exit 1; fi
+	rm -rf $(VIEWS_CASE_DIR)/missing && mkdir -p $(VIEWS_CASE_DIR)/missing
+	for view in $(FINAL_DIR)/*; do [ "$${view##*/}" = chough_ctx_FF.lib ] || ln -s $$(realpath $$view) $(VIEWS_CASE_DIR)/missing/; done
+	@if $(PYTHON) flow/checks/views.py $(VIEWS_CASE_DIR)/missing doc/interface.rst $(VIEWS_CASE_DIR)/check_missing > $(VIEWS_CASE_DIR)/missing.log 2>&1; then \
+	  echo "FAIL views-check-case: views without the FF model passed"; exit 1; \
+	elif grep -q '^FAIL views: .*chough_ctx_FF.lib is missing' $(VIEWS_CASE_DIR)/missing.log; then \
+	  echo "PASS views-check-case: the check fails without the FF model"; \
+	else echo "FAIL views-check-case: the check failed, but not on the missing model"; cat $(VIEWS_CASE_DIR)/missing.log; exit 1; fi
 
 # SLVT share and nothing above M7, on the final database and GDS
 KIT_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt

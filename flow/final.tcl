@@ -35,6 +35,22 @@ if {[info exists env(CORNER)]} {
   exit
 }
 
+# Constraints of one mode for the hand-off, resolved against the slow
+# corner's parasitics and written out, so that they read without the
+# sign-off helper that the flow's SDC sources.
+if {[info exists env(MODE)]} {
+  set mode $env(MODE)
+  read_db $out/$design.odb
+  foreach lib $libs_slow {
+    read_liberty $lib
+  }
+  read_spef $out/${design}_$slow_corner.spef
+  set ::clock_tree_built 1
+  read_sdc [dict get $mode_sdc $mode]
+  write_sdc -no_timestamp $out/$design.$mode.sdc
+  exit
+}
+
 # database, netlist and constraints
 
 read_db $env(ECO_DIR)/$design.odb
@@ -58,7 +74,6 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/$design.v
 write_sdc -no_timestamp $design_sdc
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
 # The views drop the driving cell on the clock ports, so that the integrator's
 # own clock driver is not counted twice in the model's clock arrival.
@@ -72,6 +87,75 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+
+# abstract
+
+# The package feeds VDD and VSS only at the lattice points on M7, so the
+# abstract's supply pins are those points and the straps become obstructions.
+# This changes the session's copy of the database after it has been written.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel [open $env(FLOORPLAN_DIR)/power_sources.toml]
+set feed_points {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^power\.sources\.(\w+) = } $line -> net_name]} {
+    continue
+  }
+  if {[regexp {^\s*\["(\w+)", ([\d.]+), ([\d.]+)\]} $line -> layer_name x y]} {
+    dict lappend feed_points $net_name [list $layer_name $x $y]
+  }
+}
+close $channel
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {![dict exists $feed_points $net_name]} {
+    utl::error FLW 120 "no feed points for $net_name in power_sources.toml"
+  }
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend straps $box
+      }
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  set count 0
+  foreach point [dict get $feed_points $net_name] {
+    lassign $point layer_name x y
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set strap ""
+    foreach box $straps {
+      if {[$box xMin] <= $px && $px <= [$box xMax] && [$box yMin] <= $py && $py <= [$box yMax]} {
+        set strap $box
+        break
+      }
+    }
+    if {$strap eq ""} {
+      utl::error FLW 121 "$net_name feed point ($x, $y) is not on an M7 strap"
+    }
+    set half [expr {([$strap xMax] - [$strap xMin]) / 2}]
+    odb::dbBox_create $pin [$strap getTechLayer] [$strap xMin] [expr {$py - $half}] [$strap xMax] [expr {$py + $half}]
+    incr count
+  }
+  $pin setPlacementStatus FIRM
+  utl::info FLW 122 "$count $net_name pins at the feed points"
+}
+
+# The block's own shapes leave a strip along the north edge, which the
+# abstract would leave open, so every routing layer is blocked over the
+# whole outline.
+set die [$block getDieArea]
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $out/$design.lef
 
 # layout stream
 
