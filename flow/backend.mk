@@ -61,3 +61,22 @@ final-checks-case: $(FINAL_DIR)/chough_ctx.gds
 	@if PYTHONPATH=flow/checks openroad -python -exit flow/checks/final.py $(FINAL_DIR)/chough_ctx.odb $(FINAL_DIR)/upper_metal.gds $(KIT_LAYER_MAP); then \
 	  echo "FAIL final-checks-case: a shape on M8 passed"; exit 1; \
 	else echo "PASS final-checks-case: the check fails on a shape on M8"; fi
+
+# static drop split by layer and via level, for the nets of a sign-off run
+# IR_RECORD holds the drop scripts that sign-off ran, and IR_ODB can name
+# another database than the one they read.
+IR_RECORD ?= $(ROOT)/build/signoff/chough_ctx/ir
+IR_ODB ?=
+IR_DIR ?= $(BUILD)/ir
+IR_NETS := VDD VSS
+
+.PHONY: ir-report
+ir-report: $(foreach net,$(IR_NETS),$(IR_DIR)/$(net).split.txt)
+
+$(IR_DIR)/%.split.txt: $(IR_RECORD)/%.tcl flow/checks/ir_grid.tcl flow/checks/ir_split.py
+	@mkdir -p $(@D)
+	IR_SCRIPT=$< IR_DECK=$(IR_DIR)/$*.sp ODB=$(IR_ODB) \
+	  $(OPENROAD) -threads $(THREADS) -log $(IR_DIR)/$*.log flow/checks/ir_grid.tcl
+	OPENBLAS_NUM_THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) \
+	  $(PYTHON) flow/checks/ir_split.py --settings $< --deck $(IR_DIR)/$*.sp \
+	  --voltages $(IR_DIR)/$*.sp.voltage.csv --report $@ --nodes $(IR_DIR)/$*.nodes.npz
