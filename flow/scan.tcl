@@ -369,9 +369,11 @@ proc scan_enable_tree {} {
       }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      set name "scan_en_tree_${level}_[incr count]"
-      set branch [odb::dbNet_create $block $name]
-      set buffer [odb::dbInst_create $block $master $name]
+      # A buffer and its net never share a name, because the netlist written
+      # from a placed database would then declare the name twice.
+      incr count
+      set branch [odb::dbNet_create $block "scan_en_branch_${level}_$count"]
+      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$count"]
       [$buffer findITerm Y] connect $branch
       foreach point $group {
         set iterm [lindex $point 0]
