@@ -41,6 +41,14 @@ $(FINAL_DIR)/chough_ctx.gds: $(ECO_DIR)/chough_ctx.odb flow/final.tcl flow/strea
 	@mkdir -p $(@D)
 	$(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/final.log flow/final.tcl
 
+# final layout picture with the upper straps, feed points and units
+.PHONY: layout-picture
+layout-picture: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/chough_ctx.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(FINAL_DIR)/chough_ctx.odb OUT=$(@D) FEED_POINTS=$(FLOORPLAN_DIR)/power_sources.toml \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/picture.log flow/picture.tcl
+
 # Liberty and SPEF, one session a corner
 views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib)
 
@@ -64,14 +72,17 @@ final-checks-case: $(FINAL_DIR)/chough_ctx.gds
 
 # static drop split by layer and via level, for the nets of a sign-off run
 # IR_RECORD holds the drop scripts that sign-off ran, and IR_ODB can name
-# another database than the one they read.
+# another database than the one they read. A placed database lacks the clock
+# tree and the later buffers, so IR_PARTIAL=1 lets their power drop out, and
+# the report says how much.
 IR_RECORD ?= $(ROOT)/build/signoff/chough_ctx/ir
 IR_ODB ?=
+IR_PARTIAL ?=
 IR_DIR ?= $(BUILD)/ir
 IR_NETS := VDD VSS
 
 .PHONY: ir-report
-ir-report: $(foreach net,$(IR_NETS),$(IR_DIR)/$(net).split.txt)
+ir-report: $(foreach net,$(IR_NETS),$(IR_DIR)/$(net).split.txt $(IR_DIR)/$(net).map.png)
 
 $(IR_DIR)/%.split.txt: $(IR_RECORD)/%.tcl flow/checks/ir_grid.tcl flow/checks/ir_split.py
 	@mkdir -p $(@D)
@@ -79,4 +90,8 @@ $(IR_DIR)/%.split.txt: $(IR_RECORD)/%.tcl flow/checks/ir_grid.tcl flow/checks/ir
 	  $(OPENROAD) -threads $(THREADS) -log $(IR_DIR)/$*.log flow/checks/ir_grid.tcl
 	OPENBLAS_NUM_THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) \
 	  $(PYTHON) flow/checks/ir_split.py --settings $< --deck $(IR_DIR)/$*.sp \
-	  --voltages $(IR_DIR)/$*.sp.voltage.csv --report $@ --nodes $(IR_DIR)/$*.nodes.npz
+	  --voltages $(IR_DIR)/$*.sp.voltage.csv --report $@ --nodes $(IR_DIR)/$*.nodes.npz \
+	  $(if $(IR_PARTIAL),--partial)
+
+$(IR_DIR)/%.map.png: $(IR_DIR)/%.split.txt flow/checks/ir_map.py
+	$(PYTHON) flow/checks/ir_map.py --nodes $(IR_DIR)/$*.nodes.npz --shapes $(IR_DIR)/$*.sp.shapes --out $@

@@ -28,7 +28,7 @@ $(PLACE_DIR)/chough_ctx.odb: $(FLOORPLAN_DIR)/chough_ctx.odb $(PLACE_TCL)
 pictures: $(PLACE_DIR)/congestion.png
 
 $(PLACE_DIR)/congestion.png: $(PLACE_DIR)/chough_ctx.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DB=$< OUT=$(@D) CONGESTION=1 \
+	QT_QPA_PLATFORM=offscreen DB=$< OUT=$(@D) CONGESTION=1 FEED_POINTS=$(FLOORPLAN_DIR)/power_sources.toml \
 	  $(OPENROAD) -threads $(THREADS) -log $(@D)/picture.log flow/picture.tcl
 
 # floorplan and scan targets on the placed design

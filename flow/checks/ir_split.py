@@ -108,11 +108,11 @@ def read_deck(path):
     }
 
 
-def read_sinks(path, deck, watts, volts):
+def read_sinks(path, deck, watts, volts, partial):
     current = numpy.zeros(len(deck["index"]))
     instance_of = {}
     psm_volts = {}
-    matched = 0
+    matched = set()
     try:
         handle = open(path)
     except OSError as error:
@@ -138,12 +138,13 @@ def read_sinks(path, deck, watts, volts):
             psm_volts[node] = voltage
             if name in watts:
                 current[node] += watts[name] / volts
-                matched += 1
+                matched.add(name)
                 if node not in instance_of or watts[name] > watts[instance_of[node]]:
                     instance_of[node] = name
-    if matched != len(watts):
-        raise InputError(f"{path}: {len(watts) - matched} instances with a power have no node")
-    return current, instance_of, psm_volts
+    missing = [name for name in watts if name not in matched]
+    if missing and not partial:
+        raise InputError(f"{path}: {len(missing)} instances with a power have no node, first {missing[0]}")
+    return current, instance_of, psm_volts, sum(watts[name] for name in missing), len(missing)
 
 
 # drop from the feed points
@@ -371,13 +372,16 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--nodes", help="node drops for the drop map (.npz)")
     parser.add_argument("--agreement", type=float, default=0.5, help="largest difference to the solver, mV")
+    parser.add_argument("--partial", action="store_true",
+                        help="powers of another database: leave out instances that this one lacks")
     arguments = parser.parse_args()
 
     started = time.time()
     try:
         net, volts, watts = read_settings(arguments.settings)
         deck = read_deck(arguments.deck)
-        current, instance_of, psm_volts = read_sinks(arguments.voltages, deck, watts, volts)
+        current, instance_of, psm_volts, missing_watts, missing = read_sinks(
+            arguments.voltages, deck, watts, volts, arguments.partial)
         drop, steps, graph = solve(deck, current, 1e-10, 20000)
 
         # the solve must reproduce the instance voltages that the solver wrote
@@ -394,6 +398,9 @@ def main():
         print(f"ERROR: {error}", file=sys.stderr)
         return 1
 
+    if missing:
+        text += (f"\n{missing} instances with a power are not in this database, "
+                 f"{missing_watts * 1000:.2f} mW of {sum(watts.values()) * 1000:.2f} mW left out\n")
     text += (f"\n{len(deck['index'])} nodes, {len(deck['ohms'])} resistors, {len(watts)} instances "
              f"with power, {current.sum() * 1000:.2f} mA, {steps} iterations, "
              f"largest difference to the instance voltages {difference:.3f} mV\n")
