@@ -268,6 +268,46 @@ into the first two or three strap pitches (wider or bundled M7 and M6
 straps through the feed points, more V6 cuts there) and more metal over the
 register files, rather than anything below M5.
 
+Placed database
+---------------
+
+The scan-enable tree named each buffer and the net it drives alike
+(``scan_en_tree_0_1``), so the netlist that sign-off writes from a placed
+database stopped in Yosys. The routing stage renames such nets, which is why
+the final database was not affected.
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\scan_en_tree_0_1' because a signal with the same
+   name was already created at .../layout/final.v:75205.7-75205.23!
+
+Buffers are now ``scan_en_buffer_L_N`` and their nets
+``scan_en_branch_L_N``. After ``make place`` with that change,
+``signoff run --only power,ir -D odb=build/place/chough_ctx.odb`` wrote the
+netlist, ran the workload on it and then stopped at extraction ("extraction
+found no routed net"), because its power check needs extracted parasitics.
+Sign-off therefore judges drop on routed databases only. On a placed
+database, ``make ir-report IR_ODB=build/place/chough_ctx.odb IR_PARTIAL=1``
+applies the powers of a routed run and states the power of the instances
+that the placed database does not have yet (clock tree, hold and repair
+buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - VDD
+     - VSS
+     - Power left out
+   * - final, sign-off at 570a8a5
+     - 9.05%
+     - 10.14%
+     - none
+   * - placed at 32bcb56, powers of 570a8a5
+     - 8.74%
+     - 9.41%
+     - 17.8 mW of 185.0 mW
+
 Pictures
 --------
 

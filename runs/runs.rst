@@ -83,6 +83,15 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0
      - 0 (router and sign-off DRC)
      - 12,559 (standard cells, 91,233 of them; SLVT 4.1%)
+   * - ``make place pictures`` with the scan-enable names apart (run record "Static drop diagnosis")
+     - 32bcb56
+     - detailed placement, one global route
+     - +20.0
+     - 0.0
+     - not timed
+     - 50 after 10 rounds
+     - not run
+     - 28,712 (cells and macros)
 
 Records:
 
@@ -91,3 +100,4 @@ Records:
 * First routed run and trial sign-off
 * First clean-checkout sign-off run
 * Second clean-checkout sign-off run
+* Static drop diagnosis

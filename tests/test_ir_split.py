@@ -35,3 +35,17 @@ def test_broken_input_fails(tmp_path, case):
     assert result.returncode != 0
     assert "ERROR" in result.stderr
     assert not (tmp_path / case / "VDD.split.txt").exists()
+
+
+def test_power_of_missing_instance_fails_unless_partial(tmp_path):
+    ir_ladder.write(tmp_path)
+    settings = tmp_path / "VDD.tcl"
+    settings.write_text(settings.read_text().replace('[list ', '[list "clkbuf_1" "0.0007" '))
+    assert split(tmp_path).returncode != 0
+    result = subprocess.run(
+        [sys.executable, str(ROOT / "flow" / "checks" / "ir_split.py"), "--partial",
+         "--settings", str(settings), "--deck", str(tmp_path / "VDD.sp"),
+         "--voltages", str(tmp_path / "VDD.voltage.csv"), "--report", str(tmp_path / "VDD.split.txt")],
+        capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "1 instances with a power are not in this database, 0.70 mW" in result.stdout

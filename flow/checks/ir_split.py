@@ -401,7 +401,7 @@ def main():
     if missing:
         text += (f"\n{missing} instances with a power are not in this database, "
                  f"{missing_watts * 1000:.2f} mW of {sum(watts.values()) * 1000:.2f} mW left out\n")
-    text += (f"\n{len(deck['index'])} nodes, {len(deck['ohms'])} resistors, {len(watts)} instances "
+    text += (f"\n{len(deck['index'])} nodes, {len(deck['ohms'])} resistors, {len(watts) - missing} instances "
              f"with power, {current.sum() * 1000:.2f} mA, {steps} iterations, "
              f"largest difference to the instance voltages {difference:.3f} mV\n")
     with open(arguments.report, "w") as handle:
