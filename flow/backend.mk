@@ -41,6 +41,14 @@ $(FINAL_DIR)/chough_ctx.gds: $(ECO_DIR)/chough_ctx.odb $(FLOORPLAN_DIR)/power_so
 	@mkdir -p $(@D)
 	$(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/final.log flow/final.tcl
 
+# final layout picture with the upper straps, feed points and units
+.PHONY: layout-picture
+layout-picture: $(FINAL_DIR)/layout.png
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/chough_ctx.gds flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(FINAL_DIR)/chough_ctx.odb OUT=$(@D) FEED_POINTS=$(FLOORPLAN_DIR)/power_sources.toml \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/picture.log flow/picture.tcl
+
 # Liberty and SPEF, one session a corner, then each mode's written SDC
 MODE_NAMES := func shift
 MODE_SDCS := $(foreach mode,$(MODE_NAMES),$(FINAL_DIR)/chough_ctx.$(mode).sdc)
@@ -104,3 +112,29 @@ final-checks-case: $(FINAL_DIR)/chough_ctx.gds
 	@if PYTHONPATH=flow/checks openroad -python -exit flow/checks/final.py $(FINAL_DIR)/chough_ctx.odb $(FINAL_DIR)/upper_metal.gds $(KIT_LAYER_MAP); then \
 	  echo "FAIL final-checks-case: a shape on M8 passed"; exit 1; \
 	else echo "PASS final-checks-case: the check fails on a shape on M8"; fi
+
+# static drop split by layer and via level, for the nets of a sign-off run
+# IR_RECORD holds the drop scripts that sign-off ran, and IR_ODB can name
+# another database than the one they read. A placed database lacks the clock
+# tree and the later buffers, so IR_PARTIAL=1 lets their power drop out, and
+# the report says how much.
+IR_RECORD ?= $(ROOT)/build/signoff/chough_ctx/ir
+IR_ODB ?=
+IR_PARTIAL ?=
+IR_DIR ?= $(BUILD)/ir
+IR_NETS := VDD VSS
+
+.PHONY: ir-report
+ir-report: $(foreach net,$(IR_NETS),$(IR_DIR)/$(net).split.txt $(IR_DIR)/$(net).map.png)
+
+$(IR_DIR)/%.split.txt: $(IR_RECORD)/%.tcl flow/checks/ir_grid.tcl flow/checks/ir_split.py
+	@mkdir -p $(@D)
+	IR_SCRIPT=$< IR_DECK=$(IR_DIR)/$*.sp ODB=$(IR_ODB) \
+	  $(OPENROAD) -threads $(THREADS) -log $(IR_DIR)/$*.log flow/checks/ir_grid.tcl
+	OPENBLAS_NUM_THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) \
+	  $(PYTHON) flow/checks/ir_split.py --settings $< --deck $(IR_DIR)/$*.sp \
+	  --voltages $(IR_DIR)/$*.sp.voltage.csv --report $@ --nodes $(IR_DIR)/$*.nodes.npz \
+	  $(if $(IR_PARTIAL),--partial)
+
+$(IR_DIR)/%.map.png: $(IR_DIR)/%.split.txt flow/checks/ir_map.py
+	$(PYTHON) flow/checks/ir_map.py --nodes $(IR_DIR)/$*.nodes.npz --shapes $(IR_DIR)/$*.sp.shapes --out $@
