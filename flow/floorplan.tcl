@@ -92,53 +92,55 @@ tapcell -distance 25 \
 
 source $flow/pdn.tcl
 
-# feed points of the redistribution layer, 40 um apart on each net
+# feed points of the redistribution layer
+# flow/pdn.tcl sets the lattice and runs an M7 and an M6 strap of the right
+# net through every lattice line, so each point must sit on both.
 
-proc m7_straps {net_name} {
+proc straps_of {net_name layer_name} {
   set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer M7]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
   set dbu [$block getDbUnitsPerMicron]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] eq $layer && ![$box isVia] && [$box getDY] > 100 * [$box getDX]} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      if {[$box getTechLayer] ne $layer || [$box isVia]} {
+        continue
+      }
+      if {$vertical && [$box getDY] > 100 * [$box getDX]} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
           [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      } elseif {!$vertical && [$box getDX] > 100 * [$box getDY]} {
+        lappend straps [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
       }
     }
   }
   return $straps
 }
 
-proc nearest_strap {straps x y} {
-  set best ""
+# across is the coordinate across the strap, along the one along it
+proc strap_through {straps across along} {
   foreach strap $straps {
-    lassign $strap strap_x low high
-    if {$y < $low || $y > $high} {
-      continue
-    }
-    if {$best eq "" || abs($strap_x - $x) < abs($best - $x)} {
-      set best $strap_x
+    lassign $strap low high start end
+    if {abs(($low + $high) / 2 - $across) < 0.001 && $along >= $start && $along <= $end} {
+      return 1
     }
   }
-  return $best
+  return 0
 }
 
-# VDD and VSS points alternate on a 20 um lattice, so that each net is fed every 40 um
-set columns [expr {2 * round($core_width / 40.0)}]
-set rows [expr {2 * round($core_height / 40.0)}]
-set first_x [expr {$margin_x + ($core_width - 20.0 * ($columns - 1)) / 2}]
-set first_y [expr {$margin_y + ($core_height - 20.0 * ($rows - 1)) / 2}]
 set sources [open $env(FLOORPLAN_DIR)/power_sources.toml w]
 foreach net_name {VDD VSS} parity {0 1} {
-  set straps [m7_straps $net_name]
+  set columns_m7 [straps_of $net_name M7]
+  set rows_m6 [straps_of $net_name M6]
   set points {}
-  for {set column $parity} {$column < $columns} {incr column 2} {
-    for {set row $parity} {$row < $rows} {incr row 2} {
-      set y [expr {$first_y + 20.0 * $row}]
-      set x [nearest_strap $straps [expr {$first_x + 20.0 * $column}] $y]
-      if {$x eq ""} {
-        utl::error FLW 12 "no $net_name strap on M7 at y = $y"
+  for {set column $parity} {$column < $feed_columns} {incr column 2} {
+    for {set row $parity} {$row < $feed_rows} {incr row 2} {
+      set x [expr {$margin_x + $feed_x + 20.0 * $column}]
+      set y [expr {$margin_y + $feed_y + 20.0 * $row}]
+      if {![strap_through $columns_m7 $x $y] || ![strap_through $rows_m6 $y $x]} {
+        utl::error FLW 12 [format "no %s strap crossing at (%.3f, %.3f)" $net_name $x $y]
       }
       lappend points [format {["M7", %.3f, %.3f]} $x $y]
     }

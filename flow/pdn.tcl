@@ -3,34 +3,104 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core grid, VDD and VSS straps spread evenly on M6 and M7
+# feed lattice
+# The redistribution layer feeds M7 every 40 um on each net, VDD and VSS
+# alternating on a 20 um lattice. The lattice sits 1 um west of the core's
+# centre, where the drop over the west and south register files is most even
+# between the two nets.
+
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set grid_width [expr {[$core dx] / double($dbu)}]
+set grid_height [expr {[$core dy] / double($dbu)}]
+set feed_columns [expr {2 * round($grid_width / 40.0)}]
+set feed_rows [expr {2 * round($grid_height / 40.0)}]
+set feed_x [expr {($grid_width - 20.0 * ($feed_columns - 1)) / 2 - 1.0}]
+set feed_y [expr {($grid_height - 20.0 * ($feed_rows - 1)) / 2}]
+
+# core grid
+# Each feed point sits where a bundle of three M7 straps crosses a bundle of
+# three M6 straps of its net, so that its current leaves on six straps at
+# once. Two single straps share each 20 um gap, which puts one strap of each
+# net every 6.67 um. The M6 singles sit 0.6 um below the thirds of the gap to
+# keep them off the 80 nm gaps between stacked register files, where a strap
+# gets no M5 vias.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 1.2
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.4
+add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 4.32 -offset 0.3
+
+set strap 0.544
+set bundle_pitch 0.704
+foreach layer {M7 M6} first [list $feed_x $feed_y] thirds {{6.667 13.333} {6.067 12.733}} {
+  foreach net {VDD VSS} shift {0 20} {
+    foreach position {-1 0 1} {
+      set offset [expr {fmod($first + $shift + $position * $bundle_pitch + 40, 40)}]
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $strap -pitch 40 -offset $offset
+    }
+  }
+  lassign $thirds near far
+  foreach net {VSS VDD VDD VSS} shift [list $near $far [expr {20 + $near}] [expr {20 + $far}]] {
+    set offset [expr {fmod($first + $shift + 40, 40)}]
+    add_pdn_stripe -grid core -layer $layer -nets $net -width $strap -pitch 40 -offset $offset
+  }
+}
+
+# host FIFO column
+# The host FIFOs' register files stand three high at the west edge and draw
+# about 45 mA there, more than the single straps carry. The M7 gap over them
+# gets three more straps, and three more M6 straps cross the middle file.
+# M6 is then within a few tracks of its 20% share.
+
+set fifo_left Inf
+set fifo_right -Inf
+set fifo_low Inf
+set fifo_high -Inf
+foreach inst [[ord::get_db_block] getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64" || [$box yMin] < [$core yMin] + [$core dy] / 2} {
+    continue
+  }
+  set fifo_left [expr {min($fifo_left, [$box xMin])}]
+  set fifo_right [expr {max($fifo_right, [$box xMax])}]
+  set fifo_low [expr {min($fifo_low, [$box yMin])}]
+  set fifo_high [expr {max($fifo_high, [$box yMax])}]
+}
+set fifo_x [expr {(($fifo_left + $fifo_right) / 2.0 - [$core xMin]) / $dbu}]
+set fifo_y [expr {(($fifo_low + $fifo_high) / 2.0 - [$core yMin]) / $dbu}]
+
+set gap [expr {int(floor(($fifo_x - $feed_x) / 20.0))}]
+set gap_start [expr {$feed_x + 20.0 * $gap}]
+set nets [expr {$gap % 2 ? {VSS VDD} : {VDD VSS}}]
+foreach net [list {*}$nets [lindex $nets 0]] shift {3.333 10 16.667} {
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $strap -pitch 1000 -offset [expr {$gap_start + $shift}]
+}
+foreach net {VSS VDD VSS} shift {-3.5 3.5 9} {
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $strap -pitch 1000 -offset [expr {$fifo_y + $shift}]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the default V6 arrays stand 34 nm apart, under the 45 nm that the DRC deck wants
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # macros, from their M4 pins to M5 straps of their own
-# The register files are the worst spots for static drop, so their straps are
-# twice as dense as over the RAMs.
+# The register files draw 5.5 mW each in 8.4 by 28 um, so their straps
+# are wide and twice as dense as over the RAMs. This leaves little M5 for
+# signals over them.
 
 define_pdn_grid -name register_files -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64} -orient {R0 MY}
-add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid register_files -layer M5 -width 0.408 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 define_pdn_grid -name rams -voltage_domains CORE -macro \
   -cells {fakeram7_256x256 fakeram_256x128} -orient {R0 MY}
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid rams -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
 

@@ -148,76 +148,76 @@ reason = "the port reset is sampled as data by a ctx_reset_sync in each clock do
 # (flow/pdn.tcl) to build/floorplan/power_sources.toml for this outline
 [power]
 sources.VDD = [
-  ["M7", 9.960, 4.500],
-  ["M7", 9.960, 44.500],
-  ["M7", 9.960, 84.500],
-  ["M7", 9.960, 124.500],
-  ["M7", 9.960, 164.500],
-  ["M7", 53.160, 4.500],
-  ["M7", 53.160, 44.500],
-  ["M7", 53.160, 84.500],
-  ["M7", 53.160, 124.500],
-  ["M7", 53.160, 164.500],
-  ["M7", 87.720, 4.500],
-  ["M7", 87.720, 44.500],
-  ["M7", 87.720, 84.500],
-  ["M7", 87.720, 124.500],
-  ["M7", 87.720, 164.500],
-  ["M7", 130.920, 4.500],
-  ["M7", 130.920, 44.500],
-  ["M7", 130.920, 84.500],
-  ["M7", 130.920, 124.500],
-  ["M7", 130.920, 164.500],
-  ["M7", 174.120, 4.500],
-  ["M7", 174.120, 44.500],
-  ["M7", 174.120, 84.500],
-  ["M7", 174.120, 124.500],
-  ["M7", 174.120, 164.500],
-  ["M7", 208.680, 4.500],
-  ["M7", 208.680, 44.500],
-  ["M7", 208.680, 84.500],
-  ["M7", 208.680, 124.500],
-  ["M7", 208.680, 164.500],
-  ["M7", 251.880, 4.500],
-  ["M7", 251.880, 44.500],
-  ["M7", 251.880, 84.500],
-  ["M7", 251.880, 124.500],
-  ["M7", 251.880, 164.500],
+  ["M7", 10.750, 4.500],
+  ["M7", 10.750, 44.500],
+  ["M7", 10.750, 84.500],
+  ["M7", 10.750, 124.500],
+  ["M7", 10.750, 164.500],
+  ["M7", 50.750, 4.500],
+  ["M7", 50.750, 44.500],
+  ["M7", 50.750, 84.500],
+  ["M7", 50.750, 124.500],
+  ["M7", 50.750, 164.500],
+  ["M7", 90.750, 4.500],
+  ["M7", 90.750, 44.500],
+  ["M7", 90.750, 84.500],
+  ["M7", 90.750, 124.500],
+  ["M7", 90.750, 164.500],
+  ["M7", 130.750, 4.500],
+  ["M7", 130.750, 44.500],
+  ["M7", 130.750, 84.500],
+  ["M7", 130.750, 124.500],
+  ["M7", 130.750, 164.500],
+  ["M7", 170.750, 4.500],
+  ["M7", 170.750, 44.500],
+  ["M7", 170.750, 84.500],
+  ["M7", 170.750, 124.500],
+  ["M7", 170.750, 164.500],
+  ["M7", 210.750, 4.500],
+  ["M7", 210.750, 44.500],
+  ["M7", 210.750, 84.500],
+  ["M7", 210.750, 124.500],
+  ["M7", 210.750, 164.500],
+  ["M7", 250.750, 4.500],
+  ["M7", 250.750, 44.500],
+  ["M7", 250.750, 84.500],
+  ["M7", 250.750, 124.500],
+  ["M7", 250.750, 164.500],
 ]
 sources.VSS = [
-  ["M7", 31.560, 24.500],
-  ["M7", 31.560, 64.500],
-  ["M7", 31.560, 104.500],
-  ["M7", 31.560, 144.500],
-  ["M7", 31.560, 184.500],
-  ["M7", 74.760, 24.500],
-  ["M7", 74.760, 64.500],
-  ["M7", 74.760, 104.500],
-  ["M7", 74.760, 144.500],
-  ["M7", 74.760, 184.500],
-  ["M7", 109.320, 24.500],
-  ["M7", 109.320, 64.500],
-  ["M7", 109.320, 104.500],
-  ["M7", 109.320, 144.500],
-  ["M7", 109.320, 184.500],
-  ["M7", 152.520, 24.500],
-  ["M7", 152.520, 64.500],
-  ["M7", 152.520, 104.500],
-  ["M7", 152.520, 144.500],
-  ["M7", 152.520, 184.500],
-  ["M7", 195.720, 24.500],
-  ["M7", 195.720, 64.500],
-  ["M7", 195.720, 104.500],
-  ["M7", 195.720, 144.500],
-  ["M7", 195.720, 184.500],
-  ["M7", 230.280, 24.500],
-  ["M7", 230.280, 64.500],
-  ["M7", 230.280, 104.500],
-  ["M7", 230.280, 144.500],
-  ["M7", 230.280, 184.500],
-  ["M7", 273.480, 24.500],
-  ["M7", 273.480, 64.500],
-  ["M7", 273.480, 104.500],
-  ["M7", 273.480, 144.500],
-  ["M7", 273.480, 184.500],
+  ["M7", 30.750, 24.500],
+  ["M7", 30.750, 64.500],
+  ["M7", 30.750, 104.500],
+  ["M7", 30.750, 144.500],
+  ["M7", 30.750, 184.500],
+  ["M7", 70.750, 24.500],
+  ["M7", 70.750, 64.500],
+  ["M7", 70.750, 104.500],
+  ["M7", 70.750, 144.500],
+  ["M7", 70.750, 184.500],
+  ["M7", 110.750, 24.500],
+  ["M7", 110.750, 64.500],
+  ["M7", 110.750, 104.500],
+  ["M7", 110.750, 144.500],
+  ["M7", 110.750, 184.500],
+  ["M7", 150.750, 24.500],
+  ["M7", 150.750, 64.500],
+  ["M7", 150.750, 104.500],
+  ["M7", 150.750, 144.500],
+  ["M7", 150.750, 184.500],
+  ["M7", 190.750, 24.500],
+  ["M7", 190.750, 64.500],
+  ["M7", 190.750, 104.500],
+  ["M7", 190.750, 144.500],
+  ["M7", 190.750, 184.500],
+  ["M7", 230.750, 24.500],
+  ["M7", 230.750, 64.500],
+  ["M7", 230.750, 104.500],
+  ["M7", 230.750, 144.500],
+  ["M7", 230.750, 184.500],
+  ["M7", 270.750, 24.500],
+  ["M7", 270.750, 64.500],
+  ["M7", 270.750, 104.500],
+  ["M7", 270.750, 144.500],
+  ["M7", 270.750, 184.500],
 ]
