@@ -117,8 +117,60 @@ if {[open_violations] == 0} {
   return
 }
 
+# Slew on a long wire is set by the wire itself. The slew repair models it
+# from the Steiner length and the mean layer figures, which gave 176 ps where
+# the routed wire of net12302 (180 um, mostly M2 and M3, 146 vias) measured
+# 349 ps, so it neither buffers such a net nor mends it by sizing the driver.
+# Each net whose far pins are over the limit with a driver slew under half of
+# theirs gets a buffer halfway between its driver and the centre of its loads.
+proc split_long_wires {report} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  report_check_types -max_slew -violators -digits 1 > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set nets {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] == 1 && [get_property $driver slew_max] < $slew / 2} {
+        dict set nets [get_full_name $net] $driver
+      }
+    }
+  }
+  set count 0
+  dict for {net_name driver} $nets {
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        incr loads
+      }
+    }
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set location [list [expr {($driver_x + $x / $loads) / 2.0 / $dbu}] [expr {($driver_y + $y / $loads) / 2.0 / $dbu}]]
+    incr count
+    insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
+      -buffer_name long_wire_buffer$count -net_name long_wire_net$count
+    utl::info FLW 141 "buffer at $location on $net_name, driven by [get_full_name $driver]"
+  }
+  return $count
+}
+
 # What the flavours cannot mend gets buffers, and the signal nets are routed
-# again. Placements are noted first to count the cells that change.
+# again. Placements are noted first to count the cells that change. Routing
+# every net again gave the M6 wire after hold33239 new neighbours and 2.4 fF
+# more coupling (284 to 339 ps), so the slew repairs keep 20% in hand.
 set block [ord::get_db_block]
 set before_place {}
 foreach inst [$block getInsts] {
@@ -129,12 +181,13 @@ foreach inst [$block getInsts] {
 global_route_settings
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+split_long_wires $out/slew_before.rpt
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 
 # Hold repair can leave endpoints behind (RSZ-0064), mostly fabric data
 # inputs whose port registers sit later than the mean clock arrival at FF and

@@ -84,6 +84,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 (router and sign-off DRC)
      - 12,559 (standard cells, 91,233 of them; SLVT 4.1%)
 
+   * - ``make eco`` on a copy of the second run's routed database, four trials (run record "ECO slew pins and a trial incremental route")
+     - the commit that adds this row
+     - ECO, stopped in or before detailed routing
+     - -33.5 before the ECO
+     - -1,313.5 before the ECO
+     - -16.2 at FF before the ECO
+     - not run
+     - DRT-1231 in the incremental trial
+     - not reached
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -91,3 +101,4 @@ Records:
 * First routed run and trial sign-off
 * First clean-checkout sign-off run
 * Second clean-checkout sign-off run
+* ECO slew pins and a trial incremental route
