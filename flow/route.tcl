@@ -50,6 +50,16 @@ repair_design -slew_margin 30 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {1000 400}
 global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+
+# Legalization moves some loads of long nets, and the incremental route then
+# gives those nets paths that no repair has seen. Two such nets reached 325
+# and 349 ps at SS after extraction, so the slew repair runs once more on the
+# final global routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin 30 -cap_margin 20
+global_route -start_incremental
+detailed_placement -max_displacement {1000 400}
+global_route -end_incremental -congestion_report_file $out/congestion_repair_slew.rpt
 check_placement -verbose
 
 # The technology LEF carries no antenna rules and the kit has no diode cell,
@@ -59,7 +69,7 @@ if {[check_antennas -report_file $out/antenna_global.rpt]} {
 }
 
 estimate_parasitics -global_routing
-set overflow [count_lines $out/congestion_repair_timing.rpt {^violation type:}]
+set overflow [count_lines $out/congestion_repair_slew.rpt {^violation type:}]
 stage_report global_route $out/summary_global.txt [list "overflow_markers $overflow"]
 write_db $out/chough_ctx.global.odb
 
