@@ -77,6 +77,30 @@ new, moved or resized, with a largest move of 9.9 um. Figures after the new
 route are not available, and the slew pins stay open until the next full
 run.
 
+In its place, the same session was run again up to the incremental global
+route of the changed nets, and slew was read at SS on global-route
+parasitics (wires 10% up, as at the routing stage). On the routed database
+these came within 6 ps of extraction for ``net12302``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Routed database (ps)
+     - After the ECO's repairs (ps)
+   * - ``_097073_/B``, ``_099022_/A``, ``_099024_/A2``
+     - 343.6
+     - 73.3
+   * - ``hold33239/Y``
+     - 301.2
+     - 41.1
+   * - ``_113910_/A1``
+     - 364.1
+     - 187.3
+   * - pins over 320 ps
+     - 8
+     - 0
+
 Incremental route
 -----------------
 
