@@ -93,6 +93,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 28,712 (cells and macros)
 
+   * - ``make eco`` on a copy of the second run's routed database, four trials (run record "ECO slew pins and a trial incremental route")
+     - the commit that adds this row
+     - ECO, stopped in or before detailed routing
+     - -33.5 before the ECO
+     - -1,313.5 before the ECO
+     - -16.2 at FF before the ECO
+     - not run
+     - DRT-1231 in the incremental trial
+     - not reached
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -101,3 +111,4 @@ Records:
 * First clean-checkout sign-off run
 * Second clean-checkout sign-off run
 * Static drop diagnosis
+* ECO slew pins and a trial incremental route
