@@ -28,14 +28,20 @@ four-state:
 	@grep -q '^FOUR-STATE PASS' $(BUILD)/four_state/run.log
 
 # the landing checks: bench, coverage and mutants, own checks, flow through placement
-CI_JOBS ?= 12
+# The checks on the RTL and the flow through placement share nothing, so
+# they run side by side, each with part of the machine.
+CI_JOBS ?= 6
 
+.PHONY: ci-function
 ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/chough_ctx.odb
+
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci
+	$(MAKE) bench-case
 	$(MAKE) four-state
 	$(PYTHON) -m pytest -q tests
-	$(MAKE) ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/chough_ctx.odb
 
 # the whole build from the kit to GDS, then sign-off and the project's own checks
 # Every own check runs even when one before it fails. The hand-off set and its
