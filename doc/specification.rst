@@ -956,6 +956,18 @@ Yosys inserts ``ICGx1_ASAP7_75t_R`` clock gates on wide enabled registers
 (port output registers, the beat delay and the pipeline registers with an
 enable), with SE tied to ``scan_en``.
 
+Port registers are the registers whose D input is driven from a port, or
+whose output drives a port, through buffers and inverters only. The output
+registers sit behind clock gates, whose subtrees are balanced with the other
+gates. The ungated ones (the fabric input registers on the east edge and a
+few status registers on the west) are taken off the builder's leaves after
+the tree is built, where they shared leaves with inner registers, and get
+leaf buffers of their own, one to every 20 registers in order along the
+edge. Each of these leaves is a ``BUFx12f`` fed from the net that fed the
+builder's leaf of most of its registers. An ICG with its enable tied high
+was not used for them, because OpenSTA passes no rising edge through such a
+gate and the flow would leave its registers untimed.
+
 Scan
 ----
 

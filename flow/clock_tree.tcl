@@ -378,3 +378,189 @@ proc latency_summary {corner macro_pins} {
       [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
 }
+
+# port registers
+
+proc register_cell {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc data_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# registers that a net reaches through buffers and inverters only
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[register_cell $inst]} {
+      lappend found $inst
+    } elseif {[data_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[registers_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# the register that drives a net through buffers and inverters only
+proc register_above {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[register_cell $inst]} {
+      return [list $inst]
+    }
+    if {![data_buffer $inst]} {
+      break
+    }
+    set net [[first_input $inst] getNet]
+  }
+  return {}
+}
+
+proc port_registers {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend found {*}[registers_below [$bterm getNet]]
+    } else {
+      lappend found {*}[register_above [$bterm getNet]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc pin_arrival {iterm clock corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc register_mean {clock corner} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend times [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return [mean $times]
+}
+
+# The ungated port registers of an edge shared their leaves with inner
+# registers, and the east ones came 438 to 457 ps at the slow corner against
+# a mean of 439. They are taken off those leaves and given their own, one
+# buffer to every group_size registers in order along the edge, fed from the
+# net that fed the builder's leaf of most of them. Moving the leaves to other
+# nets of the tree, or resizing them, to reach the mean was tried and left
+# the worst group 26 to 55 ps off the mean against 15 ps without it, since
+# the wire and load of each change moved the other groups as well.
+proc port_leaf_groups {clock pattern group_size buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set registers {}
+  foreach inst [port_registers $pattern] {
+    set iterm [$inst findITerm CLK]
+    if {[gate_above $iterm] ne ""} {
+      continue
+    }
+    set port [clock_port_net [$iterm getNet]]
+    if {$port ne "NULL" && [$port getName] eq $clock} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    utl::error FLW 112 "no ungated port registers of $clock match $pattern"
+  }
+
+  # the builder's leaves and the nets above them
+  set old_leaves {}
+  set feeds {}
+  foreach inst $registers {
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    dict set old_leaves [$leaf getInst] 1
+    dict set feeds $inst [[first_input [$leaf getInst]] getNet]
+  }
+
+  # groups in order along the edge, each at most 30 um long
+  set span [expr {30 * $dbu}]
+  set ordered [lsort -integer -index 1 [lmap inst $registers {list $inst [lindex [$inst getLocation] 1]}]]
+  set chunks {}
+  set members {}
+  foreach member $ordered {
+    if {[llength $members] >= $group_size || ([llength $members] && [lindex $member 1] - [lindex $members 0 1] > $span)} {
+      lappend chunks $members
+      set members {}
+    }
+    lappend members $member
+  }
+  lappend chunks $members
+  set index 0
+  foreach members $chunks {
+    set sum_x 0
+    set sum_y 0
+    set votes {}
+    foreach member $members {
+      set inst [lindex $member 0]
+      lassign [pin_location [$inst findITerm CLK]] x y
+      incr sum_x $x
+      incr sum_y $y
+      dict incr votes [dict get $feeds $inst]
+    }
+    set feed [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set name ${clock}_port_leaf_[incr index]
+    set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $feed
+    foreach member $members {
+      set iterm [[lindex $member 0] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set outline [$buffer getBBox]
+    $buffer setLocation [expr {$x - [$outline getDX] / 2}] [expr {$y - [$outline getDY] / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # builder leaves left without loads
+  set removed 0
+  foreach leaf [dict keys $old_leaves] {
+    set output [[$leaf findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  utl::info FLW 114 "$clock: [llength $registers] port registers on $index own leaves, $removed builder leaves removed"
+}
+
+proc port_latency_summary {corner clock pattern} {
+  set target [register_mean $clock $corner]
+  set times {}
+  foreach inst [port_registers $pattern] {
+    set time [pin_arrival [$inst findITerm CLK] $clock $corner]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  set early [expr {$target - [tcl::mathfunc::min {*}$times]}]
+  set late [expr {[tcl::mathfunc::max {*}$times] - $target}]
+  utl::report [format "%s port registers at %s: %d, %.1f ps early to %.1f ps late against the mean of %.1f ps" \
+    $clock $corner [llength $times] $early $late $target]
+}

@@ -52,8 +52,18 @@ attach_macro_clocks $macro_clocks BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement
 set macro_pins [lmap pair $macro_clocks {lindex $pair 0}]
 balance_clock_gates $slow_corner BUFx2_ASAP7_75t_L 30 12 10 $macro_pins
+
+# port registers on leaves of their own
+port_leaf_groups clk_fab fab_* 20 BUFx12f_ASAP7_75t_L
+port_leaf_groups clk_host host_* 20 BUFx12f_ASAP7_75t_L
+estimate_parasitics -placement
+
 latency_summary $slow_corner $macro_pins
 latency_summary $fast_corner $macro_pins
+foreach corner [list $slow_corner $fast_corner] {
+  port_latency_summary $corner clk_fab fab_*
+  port_latency_summary $corner clk_host host_*
+}
 
 unset_dont_use $other_flavours
 set_dont_use $dont_use_cells

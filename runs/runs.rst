@@ -84,6 +84,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 (router and sign-off DRC)
      - 12,559 (standard cells, 91,233 of them; SLVT 4.1%)
 
+   * - ``make cts`` with the port registers' own leaves, on the placed database of 570a8a5 (run record "Port register leaves")
+     - the commit that adds this row
+     - clock tree
+     - +2.7
+     - 0.0
+     - -20.5 at FF with the flow's extra 30 ps on inputs
+     - not routed
+     - not run
+     - 12,125 (standard cells, 86,301 of them; SLVT 3.7%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -91,3 +101,4 @@ Records:
 * First routed run and trial sign-off
 * First clean-checkout sign-off run
 * Second clean-checkout sign-off run
+* Port register leaves
