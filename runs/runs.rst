@@ -103,6 +103,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - DRT-1231 in the incremental trial
      - not reached
 
+   * - ``make cts`` with the port registers' own leaves, on the placed database of 570a8a5 (run record "Port register leaves")
+     - the commit that adds this row
+     - clock tree
+     - +2.7
+     - 0.0
+     - -20.5 at FF with the flow's extra 30 ps on inputs
+     - not routed
+     - not run
+     - 12,125 (standard cells, 86,301 of them; SLVT 3.7%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -112,3 +122,4 @@ Records:
 * Second clean-checkout sign-off run
 * Static drop diagnosis
 * ECO slew pins and a trial incremental route
+* Port register leaves
