@@ -40,6 +40,8 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci
 	$(MAKE) bench-case
+	$(MAKE) bench-xing
+	$(MAKE) bench-xing-case
 	$(MAKE) four-state
 	$(PYTHON) -m pytest -q tests
 

@@ -71,8 +71,8 @@ and the testbench, after the RTL was written, and were fixed in it.
      - Stage 3 compares each decision's tag with the decisions registered
        before it and drops a match. The decision stays at 3 cycles. Finding
        15 widens the comparison to three decisions.
-     - ``duplicates`` (copies at every distance from their original), the
-       matcher pipeline model of ``make model``
+     - ``duplicates`` (copies 1, 2, 3, 4, 5, 7 and 12 cycles behind their
+       original), the matcher pipeline model of ``make model``
    * - 6
      - A reset of one domain cleared its side of a two-clock FIFO. The other
        side saw its Gray pointer jump by several bits and could deliver stale
@@ -82,9 +82,11 @@ and the testbench, after the RTL was written, and were fixed in it.
      - Pointers only count up. A side that must discard steps its own pointer
        to the other's, a discarded response entry returns its credit, and a
        side reopens only after the other side's flush has ended.
-     - ``reset_sweep`` (each reset alone at every half cycle of a transfer
-       between the clocks), ``reset_start`` (repeated host resets with the
-       credits counted), ``orphans``
+     - ``reset_sweep`` (each reset alone, and both together, started at 40
+       half-cycle steps across a request's and a response's crossing),
+       ``reset_start`` (repeated host resets with the credits counted),
+       ``orphans``, the crossing bench (``make bench-xing``, Gray steps and
+       stale entries)
    * - 7
      - With 511 contexts held, one index was reused 16 times and its
        generation wrapped while its first {index, generation} was still in
@@ -114,8 +116,9 @@ and the testbench, after the RTL was written, and were fixed in it.
      - None in structure. A side queue would also have to hold write data,
        and host order is kept. The specification states the condition for
        full rate, and the workload meets it.
-     - ``windows`` (one destination at window 4, its stall and its
-       recovery), ``workload`` (throughput figures)
+     - ``windows`` (one destination at window 4 with a 100-cycle round
+       trip. The stall is printed and the recovery is checked), ``workload``
+       (throughput figures)
    * - 10
      - A facing pair of replay macros puts over 1,000 signal pins in one
        channel about 8 um wide, whose mouth has about 470 vertical tracks. The
@@ -125,8 +128,8 @@ and the testbench, after the RTL was written, and were fixed in it.
        sized for pin access and five hold buffers on each SRAM input, and the
        context banks move to the south-east beside the matcher. The
        specification shows the channel arithmetic.
-     - global route of the first placement (``make place``) with no
-       overflow, and its congestion map kept in ``runs/``
+     - global route of the placed design (``make pictures``) with no
+       overflow, and its congestion map in ``runs/``. Not met, see below
    * - 11
      - A split of 12 ``clk_fab`` and 4 ``clk_host`` chains cannot be
        balanced, since ``clk_host`` has only about 900 flops, and the
@@ -216,3 +219,16 @@ and the testbench, after the RTL was written, and were fixed in it.
      - The acknowledge stage merges into the advanced entry.
      - ``windows`` (a full window answered in 32 consecutive cycles, then a
        full window again)
+
+Open points
+-----------
+
+Finding 10 is not closed by its run. The global route of the placed design
+still leaves 93 overflows in the middle band between the second replay pair,
+the window table and the context banks (run record "First placement of the
+full netlist"), and the miss stands in ``signoff/pending``. The routing and
+ECO stages of the clean-checkout run at 570a8a5 end with no overflow.
+
+For finding 9 the ``windows`` run prints the stall (42 requests issued in 200
+cycles while the window-4 destination is at the head) but checks only the
+recovery, at least 180 issues in 200 cycles once it has gone quiet.

@@ -223,7 +223,6 @@ module chough_ctx_tb;
   bit fabric_in_reset;
   bit host_in_reset;
   bit fab_low_at_host;
-  bit fall_checked;
   realtime fab_reset_end;
   realtime host_reset_end;
   bit up_deadline_armed;
@@ -403,7 +402,6 @@ module chough_ctx_tb;
     fabric_in_reset = 1;
     host_in_reset = 1;
     fab_low_at_host = 1;
-    fall_checked = 0;
     fab_reset_end = 0;
     host_reset_end = 0;
     up_deadline_armed = 0;
@@ -746,7 +744,6 @@ module chough_ctx_tb;
       if (!fab_low_at_host) begin
         fab_low_at_host = 1;
         fab_reset_host_edges = 0;
-        fall_checked = 0;
       end
       fab_reset_host_edges++;
     end else begin
@@ -782,9 +779,8 @@ module chough_ctx_tb;
       if ((host_rsp_hdr_valid || host_rsp_dat_valid) && !up) begin
         fail("host response valid while host_fabric_up is low");
       end
-      if (!rst_fab_n && fab_reset_host_edges >= 7 && up && !fall_checked) begin
-        fail("host_fabric_up still high 6 host cycles after rst_fab_n fell");
-        fall_checked = 1;
+      if (!rst_fab_n && fab_reset_host_edges >= 4) begin
+        host_outputs_closed("rst_fab_n");
       end
       if (up_deadline_armed && !up && $realtime > up_deadline) begin
         fail("host side did not reopen within the time after its reset ended");
@@ -1630,6 +1626,16 @@ module chough_ctx_tb;
     note("host reset");
     rst_host_n = 1'b0;
     #(length_ps * 1ps);
+    rst_host_n = 1'b1;
+  endtask
+
+  task automatic both_resets(longint length_ps);
+    #13ps;
+    note("both resets");
+    rst_fab_n = 1'b0;
+    rst_host_n = 1'b0;
+    #(length_ps * 1ps);
+    rst_fab_n = 1'b1;
     rst_host_n = 1'b1;
   endtask
 

@@ -1139,18 +1139,20 @@ task automatic test_reset_start();
   drain("after repeated host resets", 8000);
 endtask
 
+task automatic reset_of(string kind, longint length);
+  case (kind)
+    "fab": fabric_reset(length);
+    "both": both_resets(length);
+    default: host_reset(length);
+  endcase
+endtask
+
 // the reset starts at every half cycle across a request's crossing, then across a response's
-task automatic test_reset_sweep();
+task automatic sweep_resets(string kind);
   int serial;
   realtime start;
   real delay;
   longint length = reset_length_ps();
-  bit fabric = reset_kind == "fab";
-  power_up();
-  measure_decision();
-  quiet_policy();
-  latency_min = 2;
-  latency_max = 6;
   for (int step = 0; step < 40; step++) begin
     serial = send_tagged(step % 2 == 0 ? OP_WRITE : OP_READ, 60 + step % 4, 1000 + step);
     plan_hold[serial] = 1;
@@ -1158,13 +1160,9 @@ task automatic test_reset_sweep();
     start = accept_time[serial];
     delay = start + step * host_period / 2.0 + $urandom_range(200) / 1000.0 - $realtime;
     #(delay > 0.001 ? delay : 0.001);
-    if (fabric) begin
-      fabric_reset(length);
-    end else begin
-      host_reset(length);
-    end
+    reset_of(kind, length);
     wait_up();
-    if (!fabric && index_of.exists(serial) && contexts[index_of[serial]].live) begin
+    if (kind == "host" && index_of.exists(serial) && contexts[index_of[serial]].live) begin
       respond(serial, FAB_ACK, 2);
     end
 
@@ -1173,13 +1171,7 @@ task automatic test_reset_sweep();
     for (int count = 0; count < 2; count++) begin
       void'(send(2'($urandom_range(1)), 60 + count));
     end
-    drain($sformatf("reset %0d half host cycles after a request", step));
-  end
-  if (!fabric) begin
-    $display("requests issued after the host reset that lost them: %0d", orphan_issues);
-    if (orphan_issues == 0) begin
-      fail("no step of the sweep put the host reset in the cycle where its request issues");
-    end
+    drain($sformatf("%s reset %0d half host cycles after a request", kind, step));
   end
   for (int step = 0; step < 40; step++) begin
     serial = send(OP_READ, 64 + step % 4);
@@ -1190,16 +1182,31 @@ task automatic test_reset_sweep();
     start = last_response_time;
     delay = start + step * fab_period / 2.0 + $urandom_range(200) / 1000.0 - $realtime;
     #(delay > 0.001 ? delay : 0.001);
-    if (fabric) begin
-      fabric_reset(length);
-    end else begin
-      host_reset(length);
-    end
+    reset_of(kind, length);
     wait_up();
     for (int count = 0; count < 3; count++) begin
       void'(send(2'($urandom_range(1)), 64 + count));
     end
-    drain($sformatf("reset %0d half fabric cycles after a response", step));
+    drain($sformatf("%s reset %0d half fabric cycles after a response", kind, step));
+  end
+endtask
+
+// +reset=fab also sweeps both resets asserted together
+task automatic test_reset_sweep();
+  power_up();
+  measure_decision();
+  quiet_policy();
+  latency_min = 2;
+  latency_max = 6;
+  if (reset_kind == "fab") begin
+    sweep_resets("fab");
+    sweep_resets("both");
+  end else begin
+    sweep_resets("host");
+    $display("requests issued after the host reset that lost them: %0d", orphan_issues);
+    if (orphan_issues == 0) begin
+      fail("no step of the sweep put the host reset in the cycle where its request issues");
+    end
   end
 endtask
 

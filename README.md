@@ -129,7 +129,9 @@ from it at build time.
 | `handoff` | the hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC and the feed-point currents |
 | `views-check` | the views against the flat block, the interface's pin table and the feed points |
 | `bench` | every testbench run on the RTL |
-| `bench-case` | the testbench on a copy of the RTL with the retry group search stuck, which must fail on replay timing |
+| `bench-case` | the testbench on copies of the RTL with one fault each (retry group search stuck, `host_fabric_up` late after a reset), which must fail |
+| `bench-xing` | the crossing bench of the reset control, ingress and response return units |
+| `bench-xing-case` | the crossing bench on a copy of the RTL whose pointers clear on one reset alone, which must fail |
 | `model` | the Murphi protocol models, outside CI |
 | `ci` | what CI runs |
 | `signoff` | the whole build from a clean checkout and every sign-off check |
@@ -137,7 +139,8 @@ from it at build time.
 ## Tests
 
 CI runs `bash .ci/run` on every landing, which runs `make ci`: `signoff`
-with `--only lock,design,bench,coverage,mutants`, the four-state reset check
+with `--only lock,design,bench,coverage,mutants`, the failing cases of the
+testbench, the crossing bench and its failing case, the four-state reset check
 (`make four-state`), the reference model's tests (`pytest tests`), the flow
 from the kit through placement with the floorplan and scan checks and one
 global route for the congestion picture, and `signoff --early` on the placed
