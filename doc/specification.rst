@@ -544,7 +544,8 @@ Floorplan
 The derivations in this section were made from the plan's estimates before
 the first synthesis. The floorplan scripts repeat the same arithmetic on the
 synthesized netlist, and the built design differs from the estimates as
-follows (run record "First placement of the full netlist").
+follows (run record "First placement of the full netlist"). The power grid
+has since been rebuilt from the feed lattice (see Power grid).
 
 .. list-table:: Estimate and first placement
    :header-rows: 1
@@ -812,133 +813,76 @@ Power grid
 ----------
 
 VDD and VSS use follow-pin rails on M1 and M2 and straps on M5, M6 and M7.
-The package redistribution layer feeds the M7 straps on a 40 um pitch, at the
-points given as ``power.sources`` in the sign-off configuration. Macros join
-the grid from their M4 pins to M5 through a macro grid. Nothing is drawn
-above M7.
+The package redistribution layer feeds M7 at the points of a 20 um lattice,
+VDD and VSS alternating, so that each net is fed every 40 um in x and in y.
+The floorplan stage writes the points, and the sign-off configuration lists
+them as ``power.sources``. Macros join the grid from their M4 pins to M5
+through a macro grid. Nothing is drawn above M7.
+
+Most of the drop lies on M7 and M6 within a few straps of each feed point
+(run record "Static drop diagnosis"), and the register files of the host and
+response FIFOs draw about 5.4 mW each in 8.4 um by 28 um. The grid is
+therefore built from the lattice. A bundle of three straps of the right net
+runs through every feed line on M7 and on M6, with the middle strap centred
+on the line, so that each point lands where two bundles cross. Two single
+straps of alternating nets share each 20 um gap between feed lines. Neither
+layer takes a strap wider than 0.544 um, so wider metal at the feed points
+must come as bundles.
 
 .. list-table:: Grid
    :header-rows: 1
 
    * - Layer
      - Direction
-     - Width (um)
-     - Pitch of each net (um)
+     - Straps
      - Role
    * - M1, M2
      - horizontal
-     - 0.018
-     - 0.54
+     - 0.018 um rails every 0.54 um
      - follow-pin rails
    * - M5
      - vertical
-     - 0.12
-     - 5.4
+     - 0.408 um, a VDD and VSS pair every 4.32 um; over the register files
+       every 1.08 um and over the RAMs 0.312 um every 2.16 um
      - rails to straps, macro pins
    * - M6
      - horizontal
-     - 0.288
-     - 5.4
+     - bundles of three 0.544 um straps at 0.704 um through each feed row,
+       two single 0.544 um straps in each 20 um gap
      - spreads current between M7 straps
    * - M7
      - vertical
-     - 0.544
-     - 10.8
+     - bundles of three 0.544 um straps at 0.704 um through each feed column,
+       two single 0.544 um straps in each 20 um gap
      - feed straps
 
-VDD and VSS straps of a layer are spread evenly, half a pitch apart. Each feed
-point of the 40 um lattice lands on the strap of its net nearest to it, at
-most 5.4 um away. With the estimated core the lattice gives 24 points on each
-net, the VSS points offset from the VDD points by 20 um in each direction.
+The register files along the west edge get three more M7 straps in the gap
+over them and three more M6 straps across the middle file. The M6 singles
+sit 0.6 um below the thirds of each gap, which keeps them off the 80 nm gaps
+between stacked register files, where a strap gets no M5 vias. The lattice
+sits 1 um west of the core's centre, where the drop over the west and south
+register files is most even between the two nets. The V6 arrays use a cut
+pitch of 0.078 um, since the default arrays stand closer than the DRC deck
+allows. The floorplan stage stops unless an M7 and an M6 strap of the right
+net cross at every feed point.
 
 Track share
 ~~~~~~~~~~~
 
-A strap removes every track whose minimum-width wire would come within the
-spacing of 0.072 um that the technology gives wide metal. A strap centred on a
-track removes the tracks within half its width plus 0.072 plus 0.016 um of
-its centre.
-
-.. list-table:: Track share of the straps
-   :header-rows: 1
-
-   * - Layer
-     - Tracks removed by one strap
-     - Tracks in one pitch
-     - Share
-     - Share off the track grid
-   * - M6
-     - 7 (within 0.232 um)
-     - 5.4 / 0.064 = 84.4
-     - 14 / 84.4 = 16.6%
-     - 16 / 84.4 = 19.0%
-   * - M7
-     - 11 (within 0.360 um)
-     - 10.8 / 0.064 = 168.8
-     - 22 / 168.8 = 13.0%
-     - 24 / 168.8 = 14.2%
-
-Both layers stay below the specification's 20%, M6 with little to spare if
-its straps fall between tracks.
+A track counts as taken when a minimum-width wire on it would come within the
+technology's spacing for the strap's width of any strap on that layer,
+anywhere along the core. The floorplan stage counts the tracks of M6 and M7
+inside the core this way and stops above 20%. The share is given in the
+README for each run.
 
 Static drop
 ~~~~~~~~~~~
 
 The whole 3% belongs to this one level, and it is judged at the typical corner
-(0.70 V), so each net may drop 21 mV from its feed points. The macros take
-4 x 4.0 + 2 x 2.5 + 15 x 0.8 = 33.0 mW. The standard cells are taken at 30 mW
-until the workload run gives their power (estimate), so the block draws about
-63 mW, or 90 mA. Over the core that is J = 2.0 uA/um2, and each feed point of
-a net serves 1,600 um2, or 3.2 mA.
-
-Each layer is treated as lines fed at both ends with a uniform load, whose
-largest drop is j r L^2 / 8 (j the current per um of line, r the resistance
-per um, L the distance between feeds). Sheet resistances are the kit's
-(M1 and M2 rails 27.9 ohm/um in parallel, M5 0.46, M6 0.38, M7 0.40 ohm/sq).
-
-.. list-table:: Drop on one net (estimate)
-   :header-rows: 1
-
-   * - Path
-     - Band served (um)
-     - r (ohm/um)
-     - L (um)
-     - Drop (mV)
-   * - M7 strap with feed points, carrying its whole 40 um column
-     - 40
-     - 0.737
-     - 40
-     - 11.9
-   * - M6 strap to the nearest fed M7 strap
-     - 5.4
-     - 1.318
-     - 40
-     - 2.9
-   * - M5 strap between M6 straps
-     - 5.4
-     - 3.86
-     - 5.4
-     - 0.2
-   * - M1 and M2 rails between M5 straps
-     - 0.54
-     - 27.9
-     - 5.4
-     - 0.1
-   * - vias from M7 to M1
-     -
-     -
-     -
-     - under 1
-   * - total
-     -
-     -
-     -
-     - 16.1
-
-The total of 16.1 mV (2.3%) is a bound, since it ignores the M7 straps
-without a feed point, which carry current in parallel. Local density above the
-average reduces the margin of 4.9 mV. The ``ir`` check of sign-off measures
-the drop on the final layout.
+(0.70 V), so each net may drop 21 mV from its feed points. Sign-off takes the
+power of the workload run and adds the specification's macro power to each
+macro. The drop by layer and via level is measured with ``make ir-report``
+on a sign-off run's drop scripts.
 
 Clock tree
 ----------
