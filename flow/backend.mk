@@ -50,13 +50,22 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/chough_ctx.gds flow/picture.tcl
 	  $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/picture.log flow/picture.tcl
 
 # Liberty and SPEF, one session a corner, then each mode's written SDC
+# Each corner has a late model and an early one, which differ only in their
+# clock-to-output arcs. Both come from the late model's recipe.
 MODE_NAMES := func shift
 MODE_SDCS := $(foreach mode,$(MODE_NAMES),$(FINAL_DIR)/chough_ctx.$(mode).sdc)
+LATE_MODELS := $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib)
+EARLY_MODELS := $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner)_early.lib)
 
-views: $(foreach corner,$(CORNER_NAMES),$(FINAL_DIR)/chough_ctx_$(corner).lib) $(MODE_SDCS)
+views: $(LATE_MODELS) $(EARLY_MODELS) $(MODE_SDCS)
 
-$(FINAL_DIR)/chough_ctx_%.lib: $(FINAL_DIR)/chough_ctx.gds
+$(LATE_MODELS): $(FINAL_DIR)/chough_ctx_%.lib: $(FINAL_DIR)/chough_ctx.gds flow/model_ocv.py
 	CORNER=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/views_$*.log flow/final.tcl
+	$(PYTHON) flow/model_ocv.py $(FINAL_DIR)/models/chough_ctx_$*.lib $(FINAL_DIR)/models/chough_ctx_$*.ports.tsv \
+	  $@ $(FINAL_DIR)/chough_ctx_$*_early.lib
+
+$(EARLY_MODELS): $(FINAL_DIR)/chough_ctx_%_early.lib: $(FINAL_DIR)/chough_ctx_%.lib
+	@test -s $@ || { echo "$@ was not written beside $<"; exit 1; }
 
 $(MODE_SDCS): $(FINAL_DIR)/chough_ctx.%.sdc: $(FINAL_DIR)/chough_ctx_SS.lib flow/chough_ctx.%.sdc
 	MODE=$* $(OPENROAD) -threads $(BACKEND_THREADS) -log $(FINAL_DIR)/sdc_$*.log flow/final.tcl
@@ -80,17 +89,20 @@ VIEWS_CHECK_DIR := $(BUILD)/views_check
 views-check: handoff
 	$(PYTHON) flow/checks/views.py $(FINAL_DIR) doc/interface.rst $(VIEWS_CHECK_DIR)
 
-# a copy of the views with a pin on the wrong edge and layer and one setup arc
-# 60 ps short must fail on both findings, and one without the FF model must fail
+# a copy of the views with a pin on the wrong edge and layer, one setup arc
+# 60 ps short and one early clock-to-output arc 60 ps long must fail on all
+# three findings, and one without the FF model must fail
 VIEWS_CASE_DIR := $(BUILD)/views_case
 
 views-check-case: handoff
 	$(PYTHON) tests/cases/damaged_views.py $(FINAL_DIR) $(VIEWS_CASE_DIR)/final
 	@if $(PYTHON) flow/checks/views.py $(VIEWS_CASE_DIR)/final doc/interface.rst $(VIEWS_CASE_DIR)/check > $(VIEWS_CASE_DIR)/check.log 2>&1; then \
 	  echo "FAIL views-check-case: the damaged views passed"; exit 1; \
-	elif grep -q '^FAIL lef: host_req_hdr_valid' $(VIEWS_CASE_DIR)/check.log && grep -q '^FAIL timing SS: setup reads better .* at fab_rsp_hdr_valid (' $(VIEWS_CASE_DIR)/check.log; then \
-	  echo "PASS views-check-case: the check fails on the moved pin and the short setup arc"; \
-	else echo "FAIL views-check-case: the check failed, but not on both damaged views"; cat $(VIEWS_CASE_DIR)/check.log; exit 1; fi
+	elif grep -q '^FAIL lef: host_req_hdr_valid' $(VIEWS_CASE_DIR)/check.log \
+	  && grep -q '^FAIL timing SS: setup reads better .* at fab_rsp_hdr_valid (' $(VIEWS_CASE_DIR)/check.log \
+	  && grep -q '^FAIL timing SS: clock-to-output min reads better .* at fab_req_hdr_valid (' $(VIEWS_CASE_DIR)/check.log; then \
+	  echo "PASS views-check-case: the check fails on the moved pin, the short setup arc and the long early arc"; \
+	else echo "FAIL views-check-case: the check failed, but not on every damaged view"; cat $(VIEWS_CASE_DIR)/check.log; exit 1; fi
 	rm -rf $(VIEWS_CASE_DIR)/missing && mkdir -p $(VIEWS_CASE_DIR)/missing
 	for view in $(FINAL_DIR)/*; do [ "$${view##*/}" = chough_ctx_FF.lib ] || ln -s $$(realpath $$view) $(VIEWS_CASE_DIR)/missing/; done
 	@if $(PYTHON) flow/checks/views.py $(VIEWS_CASE_DIR)/missing doc/interface.rst $(VIEWS_CASE_DIR)/check_missing > $(VIEWS_CASE_DIR)/missing.log 2>&1; then \

@@ -22,6 +22,11 @@ if {[info exists env(CORNER)]} {
   # the model carries no source latency of its own
   set_clock_latency -source 0 [all_clocks]
 
+  # write_timing_model takes its clock-to-output delay with the SDC's load
+  # still on the port and then adds the load from its table again, so the
+  # outputs stay unloaded in this session.
+  set_load 0 [all_outputs]
+
   # the kit has one set of extraction rules, so every corner gets the same RC
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -31,7 +36,78 @@ if {[info exists env(CORNER)]} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
-  write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+  file mkdir $out/models
+  write_timing_model -library_name ${design}_$corner -cell_name $design $out/models/${design}_$corner.lib
+
+  # port timing with and without OCV
+  # write_timing_model sets the SDC's derates aside, and it counts the
+  # driving cells of the clock and data inputs, which the top counts again
+  # on its own side. Every port is timed once with the derates and once
+  # without, and flow/model_ocv.py corrects the model's arcs by the
+  # difference and takes the drivers out.
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] $clock
+    }
+  }
+
+  # An input's driver delay lies on the wire to its loads, so it is read as
+  # the arrival at the nearest load, and from the clock edge on a clock port.
+  # The clock ports feed two trees, and the longer wire to the second one
+  # belongs to the block.
+  proc port_timing {channel pass clock_ports} {
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      set values {}
+      if {[get_property $port direction] eq "output"} {
+        set kind output
+        set pin [sta::get_port_pin $port]
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+          lappend values [get_property $pin $property]
+        }
+        puts $channel [join [concat $pass [list $name] $kind $values] \t]
+        continue
+      }
+
+      set edges {0 0}
+      if {[dict exists $clock_ports $name]} {
+        set kind clock
+        set clock [dict get $clock_ports $name]
+        set edges [list [sta::time_sta_ui [$clock time rise]] [sta::time_sta_ui [$clock time fall]]]
+      } else {
+        set kind input
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+          lappend values [get_property $port $property]
+        }
+      }
+      set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+      foreach side {max min} {
+        foreach edge {rise fall} offset $edges {
+          set times {}
+          foreach load $loads {
+            set time [get_property $load arrival_${side}_$edge]
+            if {[string is double -strict $time] && abs($time) < 1e6} {
+              lappend times $time
+            }
+          }
+          if {[llength $times]} {
+            lappend values [expr {[tcl::mathfunc::min {*}$times] - $offset}]
+          } else {
+            lappend values INF
+          }
+        }
+      }
+      puts $channel [join [concat $pass [list $name] $kind $values] \t]
+    }
+  }
+
+  set channel [open $out/models/${design}_$corner.ports.tsv w]
+  port_timing $channel ocv $clock_ports
+  unset_timing_derate
+  report_worst_slack -max -digits 1
+  port_timing $channel plain $clock_ports
+  close $channel
   exit
 }
 
@@ -75,14 +151,14 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $out/$design.v
 write_sdc -no_timestamp $design_sdc
 
-# The views drop the driving cell on the clock ports, so that the integrator's
-# own clock driver is not counted twice in the model's clock arrival.
+# Constraints for the model sessions. Every port delay counts from the clock
+# edge with no outside delay, so that a port's arrival is the delay of its
+# driving cell, and no reference pin adds the derated latency of one register.
 set source [open $design_sdc]
 set target [open $views_sdc w]
 foreach line [split [read $source] \n] {
-  if {[string match set_driving_cell* $line] && [regexp {get_ports \{?(clk_fab|clk_host)\}?\]} $line]} {
-    continue
-  }
+  regsub {^(set_(input|output)_delay) \S+} $line {\1 0.0000} line
+  regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $line {} line
   puts $target $line
 }
 close $source

@@ -34,7 +34,7 @@ def expected_files(final):
     files = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.feeds.csv"]
     files += [f"{DESIGN}.{mode}.sdc" for mode in MODES]
     for corner in CORNERS:
-        files += [f"{DESIGN}_{corner}.lib", f"{DESIGN}_{corner}.spef"]
+        files += [f"{DESIGN}_{corner}.lib", f"{DESIGN}_{corner}_early.lib", f"{DESIGN}_{corner}.spef"]
     return [final / name for name in files]
 
 

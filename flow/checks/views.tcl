@@ -39,13 +39,17 @@ if {$env(SIDE) eq "alone"} {
   }
   close $out
 } else {
-  read_liberty $final/${design}_$corner.lib
+  read_liberty -max $final/${design}_$corner.lib
+  read_liberty -min $final/${design}_${corner}_early.lib
   read_verilog $env(WRAPPER)
   link_design ${design}_wrapper
   read_sdc $env(SDC)
 
   # The model's arcs already carry the block's derates.
-  set model [get_lib_cells ${design}_$corner/$design]
+  set model [get_lib_cells [list ${design}_$corner/$design ${design}_${corner}_early/$design]]
+  if {[llength $model] != 2} {
+    error "the late and early models of $corner are not both read"
+  }
   set_timing_derate -cell_delay -early 1.0 $model
   set_timing_derate -cell_delay -late 1.0 $model
 }
