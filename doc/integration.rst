@@ -10,8 +10,9 @@ chip wiring may cross it.
 
 Figures marked with a run come from the clean-checkout run at commit 570a8a5
 (run record "Second clean-checkout sign-off run"). Those of the views come
-from ``make views-check`` on that run's final database. They will change with
-the next full run.
+from ``make views views-check`` on that run's ECO database with the model
+generation of the run record "Timing models against the flat block". They
+will change with the next full run.
 
 Footprint and pins
 ------------------
@@ -105,9 +106,10 @@ come from its IR analysis.
      - abstract with the outline, the signal pins, VDD and VSS pins on M7 at
        the feed points, and M1 to M7 blocked over the whole outline
    * - Liberty
-     - ``chough_ctx_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one timing model for each corner, each written in a session of its
-       own, from constraints without a driving cell on the clock ports
+     - ``chough_ctx_SS.lib``, ``_TT.lib``, ``_FF.lib`` and
+       ``chough_ctx_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - a late and an early timing model for each corner, each corner
+       written in a session of its own
    * - netlist
      - ``chough_ctx.v``
      - the final Verilog netlist with scan, without fill, decap and tap cells
@@ -133,10 +135,10 @@ FF, within the port skew given below.
 ``make views-check`` compares the LEF with the port table of the Interface
 chapter (edge and layer of every pin) and with the feed-point list, reads
 both SDC files in plain OpenSTA, and times every port with each corner's
-model against the flat block with its SPEF. It fails when a view is missing
+models against the flat block with its SPEF. It fails when a view is missing
 or a report can't be read. ``make views-check-case`` shows that it fails on
-a pin moved to another edge and layer, on a setup arc 60 ps short and on a
-missing model.
+a pin moved to another edge and layer, on a setup arc 60 ps short, on an
+early clock-to-output arc 60 ps long and on a missing model.
 
 Clocks
 ------
@@ -160,54 +162,62 @@ Clocks
 Port budgets count from the mean clock arrival at the block's port registers.
 The top must therefore balance its own registers on each channel against that
 arrival, which the table gives as the early and late arrival at the register
-that the hand-off SDC names. The models' insertion range covers every
-register of the block and is wider. The port registers of ``clk_fab`` spread
+that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
+driver on the clock port. The models' insertion range covers every register
+of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` spread
 40.6 ps about the mean at SS and those of ``clk_host`` 20.7 ps (run at
 570a8a5). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
 
-.. list-table:: Clock arrival in ps, early to late, with 5% OCV (views of the run at 570a8a5)
+.. list-table:: Clock arrival in ps, early to late (views of the run at 570a8a5)
    :header-rows: 1
 
    * - Corner
-     - ``clk_fab`` port registers
+     - ``clk_fab`` port registers, 5% OCV
      - ``clk_fab`` model insertion
-     - ``clk_host`` port registers
+     - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
      - 378.6 to 441.4
-     - 318.2 to 433.9
+     - 327.5 to 443.2
      - 237.7 to 280.5
-     - 201.6 to 253.3
+     - 208.7 to 260.4
    * - TT
      - 285.8 to 331.8
-     - 248.8 to 342.6
+     - 251.7 to 347.0
      - 179.9 to 211.5
-     - 157.4 to 203.7
+     - 158.6 to 205.0
    * - FF
      - 234.5 to 271.3
-     - 208.2 to 294.0
+     - 208.4 to 295.5
      - 148.6 to 173.8
-     - 130.2 to 174.9
+     - 129.2 to 173.8
 
 Timing models
 -------------
 
-Each model already carries the block's on-chip variation (5% on cells and
-nets, 10% on the SRAM macros) and none of its clock uncertainty. A top that
-derates its cells must set a derate of 1.0 on the block's instances to avoid
-counting it twice. The models were written without a driving cell on the
-clock ports, so the top's own clock driver is counted once.
+Each corner has a late model, ``chough_ctx_SS.lib`` for example, and an early
+one, ``chough_ctx_SS_early.lib``, which a top reads with ``read_liberty -max``
+and ``read_liberty -min``. The two differ only in their clock-to-output arcs,
+because a Liberty arc holds one delay and hold at the top needs the earliest
+arrival of each output. Their setup and hold arcs are equal.
 
-The models are not fit to judge hold. OpenSTA's ``write_timing_model`` gives
-each output one clock-to-output arc, which early analysis reads as well, and
-its hold arcs read better than the flat block. The table gives the largest
-difference per corner between the model and the flat block with its SPEF,
-with the hand-off SDC on both sides and the port budgets counted from the
-clock edge, since a model has no inner register to refer to. A positive
-figure means the model shows more slack than the layout has.
+Both models carry the block's on-chip variation (5% on cells and nets, 10%
+on the SRAM macros) and none of its clock uncertainty. A top that derates its
+cells must set a derate of 1.0 on the block's instances to avoid counting it
+twice. Every arc counts from the arrival at the block's pin, so the top's own
+drivers of the clock and data inputs are counted once, on its side.
 
-.. list-table:: Model against flat block, largest difference in ps (views of the run at 570a8a5)
+A model's pins are lumped capacitances. The top therefore times its clock
+driver into the clock pin's capacitance, where the flat block has it drive
+the port net's RC and take the net derate, and this difference remains in
+the comparison below. The table gives the largest difference per corner
+between the models and the flat block with its SPEF, with the hand-off SDC
+on both sides and the port budgets counted from the clock edge, since a
+model has no inner register to refer to. A positive figure means the model
+shows more slack than the layout has.
+
+.. list-table:: Models against flat block, largest difference in ps (views of the run at 570a8a5)
    :header-rows: 1
 
    * - Corner
@@ -216,30 +226,34 @@ figure means the model shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +23.8 (``scan_in[10]``)
-     - +45.7 (``fab_rsp_dat[58]``)
-     - +14.5 (``host_req_hdr_ready``)
-     - +78.8 (``fab_req_dat[27]``)
+     - +4.0 (``scan_in[0]``)
+     - -2.2 (``fab_rsp_dat[119]``)
+     - +1.9 (``host_req_hdr_ready``)
+     - +4.4 (``fab_req_hdr[40]``)
    * - TT
-     - +21.5 (``scan_in[10]``)
-     - +29.1 (``scan_in[10]``)
-     - +8.1 (``scan_out[11]``)
-     - +60.0 (``fab_req_dat[27]``)
+     - +3.1 (``scan_in[0]``)
+     - -2.0 (``fab_rsp_dat[119]``)
+     - +1.6 (``host_req_hdr_ready``)
+     - +3.1 (``scan_out[3]``)
    * - FF
-     - +19.7 (``scan_in[10]``)
-     - +20.8 (``scan_in[10]``)
-     - +6.0 (``fab_req_dat[43]``)
-     - +48.0 (``fab_req_dat[27]``)
+     - +2.3 (``fab_rsp_dat[71]``)
+     - -1.5 (``fab_rsp_dat[120]``)
+     - +2.1 (``host_req_hdr_ready``)
+     - +1.9 (``scan_out[6]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
-so these views fail it, and the miss stands in the pending list. Until the
-models improve, a top must be signed off with the block flat (netlist, SPEF
-and hand-off SDC, with ``read_spef -path`` for each instance) for setup and
-hold on the port paths, and may use the models for planning with at least
-the margins above. The reset inputs are left out of the comparison. Their
-bound leaves the clock latency out (see Ports and budgets), and a model's
-setup arc cannot express that, so their budget must be met against the
-hand-off SDC.
+and these views pass it at every corner. The optimism on setup and early
+clock-to-output is the clock driver's difference above.
+
+The models time the block's clock trees with the hand-off SDC's
+``BUFx4_ASAP7_75t_R`` driver on the clock ports, which gives an edge of
+79.6 ps at the ``clk_fab`` port at SS. An edge of another slew at the clock
+pin changes the delay of the first clock buffer, which the models cannot
+show. Between an ideal edge and that one it is 13.2 ps at SS.
+
+The reset inputs are left out of the comparison. Their bound leaves the
+clock latency out (see Ports and budgets), and a model's setup arc cannot
+express that, so their budget must be met against the hand-off SDC.
 
 Ports and budgets
 -----------------

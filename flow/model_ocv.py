@@ -30,10 +30,8 @@ def read_ports(path):
         fields = line.split("\t")
         if len(fields) < 3 or fields[2] not in COLUMNS or len(fields) != 3 + len(COLUMNS[fields[2]]):
             sys.exit(f"model_ocv: unparsed line in {path}: {line!r}")
-        kind, port, direction = fields[:3]
-        figures = dict(zip(COLUMNS[direction], (number(text) for text in fields[3:])))
-        figures["kind"] = direction
-        passes.setdefault(kind, {})[port] = figures
+        run, port, kind = fields[:3]
+        passes.setdefault(run, {})[port] = dict(zip(COLUMNS[kind], (number(text) for text in fields[3:])))
     if set(passes) != {"ocv", "plain"} or set(passes["ocv"]) != set(passes["plain"]):
         sys.exit(f"model_ocv: {path} must time the same ports in an ocv and a plain pass")
     return passes

@@ -112,3 +112,4 @@ Records:
 * Second clean-checkout sign-off run
 * Static drop diagnosis
 * ECO slew pins and a trial incremental route
+* Timing models against the flat block

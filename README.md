@@ -63,8 +63,9 @@ models (`make model`) and the reference model's tests; the four-state reset
 check; the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
 routing and the ECO with no overflow and no DRC violation; the hand-off set
-(GDS, LEF with the feed points, Liberty at SS, TT and FF, netlist, SPEF, the
-written SDC of each mode and the feed-point currents). In sign-off, setup
+(GDS, LEF with the feed points, late and early Liberty models at SS, TT and
+FF within 4.4 ps of the flat block, netlist, SPEF, the written SDC of each
+mode and the feed-point currents). In sign-off, setup
 and hold in both modes at every corner, clock-pin slew, port skew, DRC, LVS,
 routing, grid, macros, placement, equivalence, RTL match, gate-level
 simulation, structure, crossings, power, constraints, exceptions and the SDC
@@ -87,10 +88,6 @@ Open (each is listed in `signoff/pending`):
 * The cell count is 67,491 against the requirements' estimate of about
   48,000. The locked limits plan 96,000 cells, which misstates the
   requirements.
-* The Liberty models read better than the flat block with its SPEF
-  (`make views-check`): at SS by up to 23.8 ps on input setup, 45.7 ps on
-  input hold, 14.5 ps on late and 78.8 ps on early clock-to-output, against
-  the check's 5 ps. The integration notes require flat timing at the top.
 * The retired filter never changes an outcome: allocation and replay remove a
   matching entry, so any response that it would drop is also dropped by the
   valid, generation or three-decision check. It is kept because the
@@ -125,7 +122,7 @@ from it at build time.
 | `final` | final database, GDS and reports (the default target) |
 | `final-checks` | SLVT share and geometry above M7 on the final layout |
 | `scan-shift` | scan shift simulation of the final netlist through every chain |
-| `views` | Liberty and SPEF at SS, TT and FF, and the written SDC of each mode |
+| `views` | late and early Liberty models and SPEF at SS, TT and FF, and the written SDC of each mode |
 | `handoff` | the hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC and the feed-point currents |
 | `views-check` | the views against the flat block, the interface's pin table and the feed points |
 | `bench` | every testbench run on the RTL |
