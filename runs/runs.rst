@@ -123,3 +123,4 @@ Records:
 * Static drop diagnosis
 * ECO slew pins and a trial incremental route
 * Port register leaves
+* Timing models against the flat block
