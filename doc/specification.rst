@@ -993,7 +993,12 @@ proportion to their flops and balanced by length within each domain.
 At 100 MHz a load of the longest chain takes about 7.9 us. No chain mixes
 domains or ends on a synchronizer's first stage. Flops are swapped to
 ``SDFHx1`` by an odb script after the floorplan and stitched by location after
-global placement. ``SDFHx1`` has only an inverted output, so a chain may
+global placement. Sign-off counts the first and last flop of a chain as port
+registers of ``scan_in`` and ``scan_out``, so they are held to the same
+distance from the mean clock arrival as the east and west port registers.
+Each chain therefore starts and ends on an ungated flop of its clock, taken
+from those placed nearest the clock pin, and its other flops fill a vertical
+stripe of the core. ``SDFHx1`` has only an inverted output, so a chain may
 invert. Scan ports stand in the RTL with ``scan_out`` tied low, and the flow
 rewires them. Every reset is synchronous, which suits the scan flops, none of
 which has an asynchronous reset.

@@ -113,6 +113,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 12,125 (standard cells, 86,301 of them; SLVT 3.7%)
 
+   * - ``make place cts`` with the scan chain ends beside the clock pins (run record "Scan chain ends")
+     - the commit that adds this row
+     - clock tree
+     - +2.7
+     - 0.0
+     - -20.5 at FF with the flow's extra 30 ps on inputs
+     - not routed
+     - not run
+     - 12,130 (standard cells, 86,309 of them; SLVT 3.7%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -123,3 +133,4 @@ Records:
 * Static drop diagnosis
 * ECO slew pins and a trial incremental route
 * Port register leaves
+* Scan chain ends
