@@ -150,3 +150,27 @@ $(IR_DIR)/%.split.txt: $(IR_RECORD)/%.tcl flow/checks/ir_grid.tcl flow/checks/ir
 
 $(IR_DIR)/%.map.png: $(IR_DIR)/%.split.txt flow/checks/ir_map.py
 	$(PYTHON) flow/checks/ir_map.py --nodes $(IR_DIR)/$*.nodes.npz --shapes $(IR_DIR)/$*.sp.shapes --out $@
+
+# early drop of a database (global route or later) with a sign-off run's
+# powers, the grid of the database or one given as IR_TRIAL_GRID
+IR_TRIAL_DB ?= $(ROUTE_DIR)/chough_ctx.global.odb
+IR_TRIAL_POWERS ?= $(ROOT)/build/signoff/chough_ctx/ir/VDD.tcl
+IR_TRIAL_GRID ?=
+IR_TRIAL_DIR ?= $(BUILD)/ir_trial
+
+.PHONY: ir-trial ir-trial-case
+ir-trial:
+	@mkdir -p $(BUILD)
+	DB=$(IR_TRIAL_DB) POWER_SCRIPT=$(IR_TRIAL_POWERS) FEEDS=$(FLOORPLAN_DIR)/power_sources.toml \
+	  GRID=$(IR_TRIAL_GRID) OUT=$(IR_TRIAL_DIR) \
+	  $(OPENROAD) -threads 1 -log $(IR_TRIAL_DIR).log flow/checks/ir_trial.tcl
+	@grep -E 'Net  |Percentage' $(IR_TRIAL_DIR).log
+
+# without its feed points the trial must stop
+ir-trial-case:
+	@mkdir -p $(BUILD)
+	@if DB=$(IR_TRIAL_DB) POWER_SCRIPT=$(IR_TRIAL_POWERS) FEEDS=$(BUILD)/no_such_feeds.toml OUT=$(IR_TRIAL_DIR)_case \
+	  $(OPENROAD) -threads 1 flow/checks/ir_trial.tcl > $(IR_TRIAL_DIR)_case.log 2>&1; then \
+	  echo "FAIL ir-trial-case: the trial ran without feed points"; exit 1; \
+	elif grep -q 'FLW-0150' $(IR_TRIAL_DIR)_case.log; then echo "PASS ir-trial-case: the trial stops without feed points"; \
+	else echo "FAIL ir-trial-case: the trial stopped for another reason"; exit 1; fi
