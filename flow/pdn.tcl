@@ -81,7 +81,11 @@ foreach net {VSS VDD VSS} shift {-3.5 3.5 9} {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The stacks from the rails to the 0.408 um M5 straps take two via columns
+# only. Full-width stacks blocked M3 at every crossing and left the detailed
+# route with 75 shorts and spacing errors on M3. Two columns cost about 0.1
+# points of drop in the trials.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the default V6 arrays stand 34 nm apart, under the 45 nm that the DRC deck wants

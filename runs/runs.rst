@@ -123,6 +123,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 12,130 (standard cells, 86,309 of them; SLVT 3.7%)
 
+   * - ``make signoff`` on a clean clone with the grid from the feed lattice, stopped in detailed routing for want of memory (run record "Third clean-checkout sign-off run")
+     - 1f3ae92
+     - detailed route, 75 violations left
+     - -38.4 at global route
+     - -892.1 at global route
+     - -50.7 at FF at global route, with the flow's margins
+     - 0
+     - 75 router violations on M3 when stopped
+     - 12,597 (standard cells, 91,265 of them; SLVT 3.9%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -135,3 +145,5 @@ Records:
 * Port register leaves
 * Timing models against the flat block
 * Scan chain ends
+* Grid from the feed lattice
+* Third clean-checkout sign-off run
