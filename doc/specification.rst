@@ -843,7 +843,8 @@ must come as bundles.
    * - M5
      - vertical
      - 0.408 um, a VDD and VSS pair every 4.32 um; over the register files
-       every 1.08 um and over the RAMs 0.312 um every 2.16 um
+       every 1.08 um and over the RAMs 0.312 um every 2.16 um, joined to the
+       rails by stacks of two via columns
      - rails to straps, macro pins
    * - M6
      - horizontal

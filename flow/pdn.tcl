@@ -82,9 +82,9 @@ foreach net {VSS VDD VSS} shift {-3.5 3.5 9} {
 
 add_pdn_connect -grid core -layers {M1 M2}
 # The stacks from the rails to the 0.408 um M5 straps take two via columns
-# only. Full-width stacks blocked M3 at every crossing and left the detailed
-# route with 75 shorts and spacing errors on M3. Two columns cost about 0.1
-# points of drop in the trials.
+# only. Full-width stacks block M3 at every crossing with a rail, the likely
+# cause of the 75 shorts and spacing errors left on M3 in a detailed route.
+# Two columns cost about 0.1 points of drop in the trials.
 add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 
