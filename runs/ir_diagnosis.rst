@@ -314,7 +314,7 @@ Pictures
 ``runs/ir_drop_vdd.png`` and ``runs/ir_drop_vss.png`` show the worst cell
 pin in each 2 um bin with the feed points, the macro outlines and the M6
 and M7 straps of the net (``flow/checks/ir_map.py``, written by
-``make ir-report``). ``runs/layout_preview.png`` is the final layout of the
+``make ir-report``). ``runs/layout.png`` is the final layout of the
 same run drawn by ``flow/picture.tcl``, with the M6 and M7 straps, the feed
 points, and the standard cells shaded by top-level unit.
 
