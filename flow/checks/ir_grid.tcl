@@ -100,26 +100,8 @@ if {$matched == 0} {
 }
 
 # feed points as the only pins
-# The solver feeds a net at every pin it has, so the block's own pins are
-# turned into plain wire and the M7 feed points become the net's one pin.
-set wire [odb::dbSWire_create $supply ROUTED]
-foreach port [$supply getBTerms] {
-  foreach pin [$port getBPins] {
-    foreach box [$pin getBoxes] {
-      odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-    }
-    odb::dbBPin_destroy $pin
-  }
-}
-set port [lindex [$supply getBTerms] 0]
-if {$port eq ""} {
-  set port [odb::dbBTerm_create $supply feed_points]
-}
-set pin [odb::dbBPin_create $port]
-foreach source $sources {
-  odb::dbBox_create $pin [$tech findLayer [lindex $source 0]] {*}[lindex $source 1]
-}
-$pin setPlacementStatus FIRM
+source [file join [file dirname [info script]] feed_pin.tcl]
+feed_pin $supply $sources
 
 # solve once as sign-off does, then write the resistors
 # write_pg_spice stops with map::at when it reaches the current sinks, after

@@ -46,29 +46,16 @@ foreach line [split [read $channel] \n] {
   }
 }
 close $channel
+source [file join [file dirname [info script]] feed_pin.tcl]
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set wire [odb::dbSWire_create $net ROUTED]
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-      }
-      odb::dbBPin_destroy $pin
-    }
-  }
-  set bterm [lindex [$net getBTerms] 0]
-  if {$bterm eq ""} {
-    set bterm [odb::dbBTerm_create $net $net_name]
-  }
-  set pin [odb::dbBPin_create $bterm]
+  set boxes {}
   foreach point [dict get $feeds $net_name] {
     lassign $point layer_name x y
     set px [expr {round($x * $dbu)}]
     set py [expr {round($y * $dbu)}]
-    odb::dbBox_create $pin [$tech findLayer $layer_name] [expr {$px - 272}] [expr {$py - 272}] [expr {$px + 272}] [expr {$py + 272}]
+    lappend boxes [list $layer_name [list [expr {$px - 272}] [expr {$py - 272}] [expr {$px + 272}] [expr {$py + 272}]]]
   }
-  $pin setPlacementStatus FIRM
+  feed_pin [$block findNet $net_name] $boxes
 }
 
 # instance powers of the sign-off run
