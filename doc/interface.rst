@@ -561,8 +561,8 @@ inputs are ignored.
 
 A reset of ``clk_fab`` alone clears every context, the free list, the
 generations, the retired filter and the credit counters, and writes the window
-table's reset values over 128 cycles. ``host_fabric_up`` falls within 6
-``clk_host`` cycles of the reset's assertion. Every request accepted before it
+table's reset values over 128 cycles. ``host_fabric_up`` falls within 4
+``clk_host`` cycles of the reset's assertion, with the host port (see above). Every request accepted before it
 falls and not yet answered is lost, and no response to such a request is
 delivered afterwards. The ingress and response FIFOs are emptied without
 delivery. ``host_fabric_up`` and the request ready signals rise only after the
