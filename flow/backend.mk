@@ -166,6 +166,21 @@ ir-trial:
 	  $(OPENROAD) -threads 1 -log $(IR_TRIAL_DIR).log flow/checks/ir_trial.tcl
 	@grep -E 'Net  |Percentage' $(IR_TRIAL_DIR).log
 
+# a copy of a sign-off run's drop script for ir-trial, in which the SRAM
+# clock pins of the instances in IR_GATE draw power only in the cycles that
+# their enables select, and those in IR_STOP draw none
+IR_GATE ?= *
+IR_STOP ?=
+IR_GATED_POWERS ?= $(BUILD)/ir_gated/VDD.tcl
+SRAM_LIBS := $(foreach master,fakeram7_256x256 fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(master).lib)
+
+.PHONY: ir-gated-powers
+ir-gated-powers:
+	@mkdir -p $(dir $(IR_GATED_POWERS))
+	$(PYTHON) flow/checks/gated_powers.py $(SIGNOFF_DIR)/ir/VDD.tcl $(SIGNOFF_DIR)/activity/activity.tcl \
+	  $(SIGNOFF_DIR)/power/instances.tsv $(IR_GATED_POWERS) --liberty $(SRAM_LIBS) \
+	  $(foreach pattern,$(IR_GATE),--gate '$(pattern)') $(foreach pattern,$(IR_STOP),--stop '$(pattern)')
+
 # without its feed points the trial must stop
 ir-trial-case:
 	@mkdir -p $(BUILD)

@@ -133,6 +133,18 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 75 router violations on M3 when stopped
      - 12,597 (standard cells, 91,265 of them; SLVT 3.9%)
 
+   * - ``make ir-gated-powers ir-trial`` with the macro clocks gated by their
+       enables, on a routed database of the lattice grid (run record "Macro
+       current and the static drop")
+     - the commit that adds this row
+     - static drop trial, 4.15% on VDD and 4.23% on VSS with every macro gated
+     - not timed
+     - not timed
+     - not timed
+     - not routed in the flow
+     - 0 (sign-off routing group on the trial route)
+     - not measured
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -147,3 +159,4 @@ Records:
 * Scan chain ends
 * Grid from the feed lattice
 * Third clean-checkout sign-off run
+* Macro current and the static drop
