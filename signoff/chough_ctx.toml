@@ -146,6 +146,24 @@ reason = "the port reset is sampled as data by a ctx_reset_sync in each clock do
 
 # M7 feed points of the redistribution layer, as written by the floorplan stage
 # (flow/pdn.tcl) to build/floorplan/power_sources.toml for this outline
+# hand-off views of release 1.0, written by make final (the feed-point list
+# comes after sign-off and is not compared)
+[[rebuilt]]
+committed = "views/chough_ctx.lef"
+built = "build/final/chough_ctx.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/final/*.lib"
+
+[[rebuilt]]
+committed = "views/chough_ctx.func.sdc"
+built = "build/final/chough_ctx.func.sdc"
+
+[[rebuilt]]
+committed = "views/chough_ctx.shift.sdc"
+built = "build/final/chough_ctx.shift.sdc"
+
 [power]
 sources.VDD = [
   ["M7", 10.750, 4.500],
