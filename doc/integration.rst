@@ -8,11 +8,11 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-Figures marked with a run come from the clean-checkout run at commit 570a8a5
-(run record "Second clean-checkout sign-off run"). Those of the views come
-from ``make views views-check`` on that run's ECO database with the model
-generation of the run record "Timing models against the flat block". They
-will change with the next full run.
+These notes go with release 1.0. Figures marked with a run come from the
+release run, a clean-checkout ``make signoff`` at commit bee50a3 (run record
+"Release 1.0 run"), and those of the views from its ``make views-check``.
+The block is not signed off, and the misses that a top must allow for are
+given where they arise.
 
 Footprint and pins
 ------------------
@@ -165,11 +165,17 @@ arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
 of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` spread
-40.6 ps about the mean at SS and those of ``clk_host`` 20.7 ps (run at
-570a8a5). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
+70.5 ps about the mean at SS (66.8 ps at TT, 65.8 ps at FF), over the 50 ps
+that sign-off allows, and those of ``clk_host`` 15.7 ps (release run). The
+outliers are the fabric data registers (``u_core.beat_data``), which are
+clocked later than the reference register by up to 108 ps at FF, so the
+fabric data inputs miss hold at FF by 20.9 ps and setup at SS by 19.8 ps
+against the budgets below. Until this is mended, the link layer must hold
+``fab_rsp_dat`` 21 ps longer after the clock edge at FF than the budget
+asks and present it 20 ps earlier at SS. The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
 
-.. list-table:: Clock arrival in ps, early to late (views of the run at 570a8a5)
+.. list-table:: Clock arrival in ps, early to late (views of the release run)
    :header-rows: 1
 
    * - Corner
@@ -178,20 +184,20 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 378.6 to 441.4
-     - 327.5 to 443.2
-     - 237.7 to 280.5
-     - 208.7 to 260.4
+     - 392.8 to 449.7
+     - 334.4 to 487.9
+     - 241.6 to 283.9
+     - 211.7 to 258.9
    * - TT
-     - 285.8 to 331.8
-     - 251.7 to 347.0
-     - 179.9 to 211.5
-     - 158.6 to 205.0
+     - 295.6 to 337.9
+     - 257.7 to 390.4
+     - 181.3 to 212.3
+     - 161.4 to 197.6
    * - FF
-     - 234.5 to 271.3
-     - 208.4 to 295.5
-     - 148.6 to 173.8
-     - 129.2 to 173.8
+     - 242.8 to 277.1
+     - 213.8 to 336.9
+     - 148.3 to 173.1
+     - 131.4 to 166.6
 
 Timing models
 -------------
@@ -217,7 +223,7 @@ on both sides and the port budgets counted from the clock edge, since a
 model has no inner register to refer to. A positive figure means the model
 shows more slack than the layout has.
 
-.. list-table:: Models against flat block, largest difference in ps (views of the run at 570a8a5)
+.. list-table:: Models against flat block, largest difference in ps (views of the release run)
    :header-rows: 1
 
    * - Corner
@@ -226,20 +232,20 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.0 (``scan_in[0]``)
-     - -2.2 (``fab_rsp_dat[119]``)
+     - +4.2 (``fab_rsp_dat[69]``)
+     - -2.4 (``fab_rsp_dat[69]``)
      - +1.9 (``host_req_hdr_ready``)
-     - +4.4 (``fab_req_hdr[40]``)
+     - +4.5 (``scan_out[6]``)
    * - TT
-     - +3.1 (``scan_in[0]``)
-     - -2.0 (``fab_rsp_dat[119]``)
+     - +3.4 (``fab_rsp_dat[69]``)
+     - -2.3 (``fab_rsp_dat[69]``)
      - +1.6 (``host_req_hdr_ready``)
-     - +3.1 (``scan_out[3]``)
+     - +3.2 (``scan_out[5]``)
    * - FF
-     - +2.3 (``fab_rsp_dat[71]``)
-     - -1.5 (``fab_rsp_dat[120]``)
-     - +2.1 (``host_req_hdr_ready``)
-     - +1.9 (``scan_out[6]``)
+     - +2.4 (``fab_rsp_dat[69]``)
+     - -1.6 (``fab_rsp_dat[69]``)
+     - +2.3 (``host_req_hdr_ready``)
+     - +2.0 (``scan_out[2]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
 and these views pass it at every corner. The optimism on setup and early
@@ -341,7 +347,7 @@ Sixteen chains run from ``scan_in`` to ``scan_out`` with ``scan_en`` high and
 both clocks at 100 MHz. No chain crosses between the clocks. The scan flops
 have only an inverted output, so a chain may invert between its ends.
 
-.. list-table:: Chains (``make scan-shift``, run at 570a8a5)
+.. list-table:: Chains (``make scan-shift``, release run)
    :header-rows: 1
 
    * - Chains
@@ -377,15 +383,18 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. The package redistribution layer
-feeds them on the M7 straps on a lattice of about 40 um for each net, each
-point on the strap nearest its lattice position, with the VSS points set
-between the VDD points. There are 35 points on each net. The LEF gives each
+feeds them on M7 on a lattice of exactly 40 um for each net, the VSS points
+set 20 um from the VDD points in x and y. The block must be placed so that
+the lattice falls on VDD at (10.75 + 40i, 4.5 + 40j) um and VSS at
+(30.75 + 40i, 24.5 + 40j) um from its lower left corner, where a bundle of
+three M7 straps crosses a bundle of three M6 straps of the same net. There
+are 35 points on each net. The LEF gives each
 point as a 0.544 um square pin on its strap, and ``chough_ctx.feeds.csv``
 lists the points with their current. The currents were taken from the sign-off
 command's own static IR analysis at the workload's power (its per-resistor
 currents), not from a separate run of ``analyze_power_grid``.
 
-.. list-table:: Supply at the workload's power (sign-off, run at 570a8a5)
+.. list-table:: Supply at the workload's power (sign-off, release run)
    :header-rows: 1
 
    * - Net
@@ -394,20 +403,20 @@ currents), not from a separate run of ``analyze_power_grid``.
      - Current per feed point
      - Block's own static drop
    * - VDD
-     - 185 mW at 0.7 V
-     - 264 mA
-     - 3.8 to 18.0 mA
-     - 63.4 mV (9.05%)
+     - 185.9 mW at 0.7 V
+     - 265.6 mA
+     - 3.3 to 22.4 mA
+     - 28.0 mV (4.01%)
    * - VSS
-     - 185 mW at 0.7 V
-     - 264 mA
-     - 1.3 to 22.0 mA
-     - 71.0 mV (10.14%)
+     - 185.9 mW at 0.7 V
+     - 265.6 mA
+     - 1.0 to 27.7 mA
+     - 27.9 mV (3.99%)
 
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
-specification's 3% limit is shared between the levels. The block's drop is
-over the whole limit today, which stands in the pending list. The feed points
+specification's 3% limit is shared between the levels. The block's drop alone is
+over the whole limit in release 1.0, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit
@@ -428,7 +437,7 @@ The SRAM macros have a typical timing and power view only, which every
 corner reuses with a 10% derate on its delays. Every figure that rests on
 them is therefore an estimate: the timing models, the clock arrivals above,
 the block's internal slack and hold, the workload's power (134 mW of the
-185 mW is in the macros), the feed-point currents and the static drop.
+186 mW is in the macros), the feed-point currents and the static drop.
 
 Link layer
 ----------

@@ -145,6 +145,17 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 (sign-off routing group on the trial route)
      - not measured
 
+   * - ``make signoff`` on a clean clone, then ``signoff run --record`` and
+       ``--release`` (run record "Release 1.0 run")
+     - bee50a3
+     - sign-off
+     - -19.8 (sign-off, func SS)
+     - -79.2 (sign-off, 7 endpoints)
+     - -20.9 at FF (sign-off, 103 endpoints)
+     - 0
+     - 0 in the flow, 1 corner-spacing marker in sign-off
+     - 12,679 (standard cells, 92,295 of them; SLVT 4.3%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -160,3 +171,5 @@ Records:
 * Grid from the feed lattice
 * Third clean-checkout sign-off run
 * Macro current and the static drop
+* Release 1.0 run
+* Strap share, static drop and top layer of release 1.0
