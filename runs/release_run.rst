@@ -121,7 +121,12 @@ figures with the old record, so it failed the record group as well:
 
    SIGNOFF FAIL chough_ctx (not signed off): 25 passed; failed: routing, ir, slack, clocks, record; not applicable: frozen, antenna, levels, faults
 
-RELEASE2_VERDICT
+Run again alone once the figures were recorded, ``--release`` passed the
+record group and failed only on the four open groups:
+
+.. code-block:: text
+
+   SIGNOFF FAIL chough_ctx (not signed off): 26 passed; failed: routing, ir, slack, clocks; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Against the second clean-checkout run
    :header-rows: 1

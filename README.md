@@ -26,8 +26,8 @@ list was brought up to what the run found.
 
 **The block is not signed off.** `signoff run --record` on that build ended
 `SIGNOFF OPEN` (25 checks passed, routing, IR, slack and clocks open), and
-`signoff run --release` ended `SIGNOFF FAIL`, since the release bars allow
-nothing to be open. The misses are the static drop (4.01% and 3.99% against
+`signoff run --release` ended `SIGNOFF FAIL` (26 passed, the same four
+failed), since the release bars allow nothing to be open. The misses are the static drop (4.01% and 3.99% against
 3%), setup and hold at the fabric data inputs (-19.8 ps at SS, -20.9 ps at
 FF), the port skew of `clk_fab` (70.5 ps against 50 ps), one clock pin at
 62.0 ps against 60 ps at TT, and one corner-spacing marker on M3.
