@@ -168,7 +168,7 @@ of the block, is wider, counts from the clock pin and carries no OCV. The port r
 70.5 ps about the mean at SS (66.8 ps at TT, 65.8 ps at FF), over the 50 ps
 that sign-off allows, and those of ``clk_host`` 15.7 ps (release run). The
 outliers are the fabric data registers (``u_core.beat_data``), which are
-clocked later than the reference register by up to 108 ps at FF, so the
+clocked about 65 ps later than the reference register at every corner, so the
 fabric data inputs miss hold at FF by 20.9 ps and setup at SS by 19.8 ps
 against the budgets below. Until this is mended, the link layer must hold
 ``fab_rsp_dat`` 21 ps longer after the clock edge at FF than the budget

@@ -173,14 +173,21 @@ Every timing miss of this run is at the ungated fabric data registers
 of their own (run record "Port register leaves"), which were judged after
 the tree with estimated wires and came within 15 ps of the mean at every
 corner. Routed, the leaves put these registers 70 ps after the mean at SS.
-The reference register of the port budgets (``u_core.context_write_data[12]_reg``,
-behind a clock gate) gets the clock at 455.0 ps at SS and 244.8 ps at FF,
-while a ``beat_data`` register gets it at 453.1 ps and 353.1 ps. Their
-path is mostly wire, whose delay is the same at every corner, and the gated
-path is mostly cells, so the two move 108 ps apart from SS to FF. The hold
-repair at FF then loads the inputs with delay that SS cannot afford, and
-setup at SS and hold at FF cannot be met together on them. The ECO's hold
-repair stopped at -53.7 ps in the flow's view for this reason (RSZ-0064).
+Timed one corner a session on the routed database with its SPEF, the
+clock reaches ``u_core.beat_data[38]_reg`` at 491.7, 386.4 and 329.7 ps at
+SS, TT and FF, and the reference register of the port budgets
+(``u_core.context_write_data[12]_reg``, behind a clock gate) at 425.0,
+319.3 and 262.9 ps. The offset is about 64 ps of wire delay more on the
+``beat_data`` path, the same at every corner, and 12 to 16 ps of slower
+cells. Two nets of the ungated tree carry it (``clknet_2_2_0_clk_fab_regs``
+and ``clknet_5_21__leaf_clk_fab_regs``), which were routed over detours on
+M2 to M5 where the clock-tree stage had estimated straight M5 wires. In the
+second run the same nets went mostly on M5 to M7. The hold repair at FF then
+loads the inputs with delay that SS cannot afford, and setup at SS and hold
+at FF cannot be met together on them. The ECO's hold repair stopped at
+-53.7 ps in the flow's view for this reason (RSZ-0064). The flow's own path
+report puts 108 ps between the two at FF, but it compares a late launch
+clock with an early capture clock, so that figure is not the offset.
 
 The host side, whose port registers got the same treatment, improved to
 15.7 ps at SS.

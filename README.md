@@ -121,9 +121,8 @@ Open (each listed in `signoff/pending`):
 * The fabric data port registers (`u_core.beat_data`) miss setup at SS,
   hold at FF and the port skew. The clock-tree stage gives them leaves of
   their own, which came within 15 ps of the mean with estimated wires but
-  are 70 ps after it once routed, and whose mostly-wire delay does not
-  speed up at FF with the gated reference register (run record "Release 1.0
-  run"). The host side improved to 15.7 ps with the same change.
+  are 70 ps after it once routed, because two nets of the tree above them
+  took detours on M2 to M5 (run record "Release 1.0 run"). The host side improved to 15.7 ps with the same change.
 * One clock pin at 62.0 ps against the 60 ps clock-slew limit at TT.
 * One corner-spacing marker on M3 that sign-off's routing check finds and
   the flow's router did not.
