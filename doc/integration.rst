@@ -377,10 +377,12 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. The package redistribution layer
-feeds them on the M7 straps on a lattice of about 40 um for each net, each
-point on the strap nearest its lattice position, with the VSS points set
-between the VDD points. There are 35 points on each net. The LEF gives each
-point as a 0.544 um square pin on its strap, and ``chough_ctx.feeds.csv``
+feeds them on the M7 straps on a lattice of 40 um for each net, with the VSS
+points set between the VDD points. The block must be placed so that the
+lattice has a VDD point at die (4.75, 24.5) um and a VSS point at
+(24.75, 4.5) um, because the grid's bundles run through those lines and the
+static drop was judged there. There are 35 points on each net. The LEF gives
+each point as a 0.544 um square pin on its strap, and ``chough_ctx.feeds.csv``
 lists the points with their current. The currents were taken from the sign-off
 command's own static IR analysis at the workload's power (its per-resistor
 currents), not from a separate run of ``analyze_power_grid``.

@@ -857,14 +857,24 @@ must come as bundles.
        two single 0.544 um straps in each 20 um gap
      - feed straps
 
+The block is placed on the package lattice with a VDD point at die
+(4.75, 24.5) um and a VSS point at (24.75, 4.5) um, so VDD is fed at
+x = 4.75 + 40i and y = 24.5 + 40j, and VSS at x = 24.75 + 40i and
+y = 4.5 + 40j. This puts a VDD column 1.5 um inside the west edge of the
+core, in the port strip, and a VSS column through the two columns of west
+register files, while a VDD row crosses the middle ingress files.
+
 The register files along the west edge get three more M7 straps in the gap
-over them and three more M6 straps across the middle file. The M6 singles
-sit 0.6 um below the thirds of each gap, which keeps them off the 80 nm gaps
-between stacked register files, where a strap gets no M5 vias. The lattice
-sits 1 um west of the core's centre, where the drop over the west and south
-register files is most even between the two nets. The V6 arrays use a cut
-pitch of 0.078 um, since the default arrays stand closer than the DRC deck
-allows. The floorplan stage stops unless an M7 and an M6 strap of the right
+over them and three more M6 straps across the middle file. Every wider M7
+gap over the port strip, the west register-file columns and response files 1
+and 2 gets one more strap, and one more M6 strap crosses the south row (VSS)
+and the top ingress files (VDD). To stay within the track share, the VSS
+single next to each VDD column east of x = 120 um in the core and two M6
+singles in the middle band are left out, where the drop stays under 10 mV.
+The M6 singles sit 0.6 um below the thirds of each gap, which keeps them off
+the 80 nm gaps between stacked register files, where a strap gets no M5
+vias. The V6 arrays use a cut pitch of 0.078 um, since the default arrays
+stand closer than the DRC deck allows. The floorplan stage stops unless an M7 and an M6 strap of the right
 net cross at every feed point.
 
 Track share

@@ -131,12 +131,13 @@ proc strap_through {straps across along} {
 }
 
 set sources [open $env(FLOORPLAN_DIR)/power_sources.toml w]
-foreach net_name {VDD VSS} parity {0 1} {
+# VDD takes the even columns and odd rows of the lattice, VSS the others
+foreach net_name {VDD VSS} column_parity {0 1} row_parity {1 0} {
   set columns_m7 [straps_of $net_name M7]
   set rows_m6 [straps_of $net_name M6]
   set points {}
-  for {set column $parity} {$column < $feed_columns} {incr column 2} {
-    for {set row $parity} {$row < $feed_rows} {incr row 2} {
+  for {set column $column_parity} {$column < $feed_columns} {incr column 2} {
+    for {set row $row_parity} {$row < $feed_rows} {incr row 2} {
       set x [expr {$margin_x + $feed_x + 20.0 * $column}]
       set y [expr {$margin_y + $feed_y + 20.0 * $row}]
       if {![strap_through $columns_m7 $x $y] || ![strap_through $rows_m6 $y $x]} {

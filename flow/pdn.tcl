@@ -5,9 +5,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # feed lattice
 # The redistribution layer feeds M7 every 40 um on each net, VDD and VSS
-# alternating on a 20 um lattice. The lattice sits 1 um west of the core's
-# centre, where the drop over the west and south register files is most even
-# between the two nets.
+# alternating on a 20 um lattice. The lattice sits 7 um west of the core's
+# centre, which puts a VDD column 1.5 um inside the west edge and a VSS column
+# through the west register files. VDD takes the odd rows and VSS the even
+# ones, so a VDD row crosses the middle ingress files and a VSS row runs along
+# the bottom of the south row.
 
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -15,7 +17,7 @@ set grid_width [expr {[$core dx] / double($dbu)}]
 set grid_height [expr {[$core dy] / double($dbu)}]
 set feed_columns [expr {2 * round($grid_width / 40.0)}]
 set feed_rows [expr {2 * round($grid_height / 40.0)}]
-set feed_x [expr {($grid_width - 20.0 * ($feed_columns - 1)) / 2 - 1.0}]
+set feed_x [expr {($grid_width - 20.0 * ($feed_columns - 1)) / 2 - 7.0}]
 set feed_y [expr {($grid_height - 20.0 * ($feed_rows - 1)) / 2}]
 
 # core grid
@@ -31,19 +33,35 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 4.32 -offset 0.3
 
+# The drop east of x = 120 um in the core stays under 10 mV on VSS, so the
+# VSS single next to each VDD column there is left out. Two M6 singles of the
+# middle band (core y 55.07 and 75.07 um) go the same way. Their tracks pay for
+# the straps over the west register files below.
+
 set strap 0.544
 set bundle_pitch 0.704
-foreach layer {M7 M6} first [list $feed_x $feed_y] thirds {{6.667 13.333} {6.067 12.733}} {
-  foreach net {VDD VSS} shift {0 20} {
+set thinned_columns 120.0
+set thinned_rows {{VSS 55.07} {VDD 75.07}}
+foreach layer {M7 M6} first [list $feed_x $feed_y] nets {{VDD VSS} {VSS VDD}} \
+    thirds {{6.667 13.333} {6.067 12.733}} span [list $grid_width $grid_height] {
+  lassign $nets lead trail
+  foreach net [list $lead $trail] shift {0 20} {
     foreach position {-1 0 1} {
       set offset [expr {fmod($first + $shift + $position * $bundle_pitch + 40, 40)}]
       add_pdn_stripe -grid core -layer $layer -nets $net -width $strap -pitch 40 -offset $offset
     }
   }
   lassign $thirds near far
-  foreach net {VSS VDD VDD VSS} shift [list $near $far [expr {20 + $near}] [expr {20 + $far}]] {
-    set offset [expr {fmod($first + $shift + 40, 40)}]
-    add_pdn_stripe -grid core -layer $layer -nets $net -width $strap -pitch 40 -offset $offset
+  foreach net [list $trail $lead $lead $trail] shift [list $near $far [expr {20 + $near}] [expr {20 + $far}]] {
+    for {set offset [expr {fmod($first + $shift + 40, 40)}]} {$offset < $span} {set offset [expr {$offset + 40}]} {
+      if {$layer eq "M7" && $net eq "VSS" && $shift == $near && $offset > $thinned_columns} {
+        continue
+      }
+      if {$layer eq "M6" && [lsearch -exact $thinned_rows [list $net [format %.2f $offset]]] >= 0} {
+        continue
+      }
+      add_pdn_stripe -grid core -layer $layer -nets $net -width $strap -pitch 1000 -offset $offset
+    }
   }
 }
 
@@ -78,6 +96,23 @@ foreach net [list {*}$nets [lindex $nets 0]] shift {3.333 10 16.667} {
 }
 foreach net {VSS VDD VSS} shift {-3.5 3.5 9} {
   add_pdn_stripe -grid core -layer M6 -nets $net -width $strap -pitch 1000 -offset [expr {$fifo_y + $shift}]
+}
+
+# west register files
+# The host and response FIFOs stand in two columns of register files over the
+# first VSS column, and response files 1 and 2 beside the second VDD column.
+# The wider M7 gaps over them and over the port strip get one more strap each,
+# of the net that read the higher drop there in the drop trial. Offsets count
+# from the first VDD column.
+
+foreach {net shift} {VSS 2.02 VSS 5.0 VSS 11.67 VDD 17.98 VDD 23.69 VSS 36.31 VSS 43.69} {
+  add_pdn_stripe -grid core -layer M7 -nets $net -width $strap -pitch 1000 -offset [expr {$feed_x + $shift}]
+}
+
+# one M6 strap across the south row and one across the top ingress files,
+# halfway between the singles above the first and the last VSS row
+foreach net {VSS VDD} row {0 8} {
+  add_pdn_stripe -grid core -layer M6 -nets $net -width $strap -pitch 1000 -offset [expr {$feed_y + 20.0 * $row + 9.4}]
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

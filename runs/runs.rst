@@ -145,6 +145,20 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 (sign-off routing group on the trial route)
      - not measured
 
+   * - ``make ir-report ir-trial`` on a routed database of the lattice grid,
+       lattice placements and straps over the west register files, then
+       ``make floorplan`` with the chosen grid (run record "Grid and register
+       files against the feed lattice")
+     - the commit that adds this row
+     - floorplan; static drop trial 3.70% on VDD and 3.78% on VSS, M6 share
+       19.7%, M7 19.5%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -160,3 +174,4 @@ Records:
 * Grid from the feed lattice
 * Third clean-checkout sign-off run
 * Macro current and the static drop
+* Grid and register files against the feed lattice

@@ -148,76 +148,76 @@ reason = "the port reset is sampled as data by a ctx_reset_sync in each clock do
 # (flow/pdn.tcl) to build/floorplan/power_sources.toml for this outline
 [power]
 sources.VDD = [
-  ["M7", 10.750, 4.500],
-  ["M7", 10.750, 44.500],
-  ["M7", 10.750, 84.500],
-  ["M7", 10.750, 124.500],
-  ["M7", 10.750, 164.500],
-  ["M7", 50.750, 4.500],
-  ["M7", 50.750, 44.500],
-  ["M7", 50.750, 84.500],
-  ["M7", 50.750, 124.500],
-  ["M7", 50.750, 164.500],
-  ["M7", 90.750, 4.500],
-  ["M7", 90.750, 44.500],
-  ["M7", 90.750, 84.500],
-  ["M7", 90.750, 124.500],
-  ["M7", 90.750, 164.500],
-  ["M7", 130.750, 4.500],
-  ["M7", 130.750, 44.500],
-  ["M7", 130.750, 84.500],
-  ["M7", 130.750, 124.500],
-  ["M7", 130.750, 164.500],
-  ["M7", 170.750, 4.500],
-  ["M7", 170.750, 44.500],
-  ["M7", 170.750, 84.500],
-  ["M7", 170.750, 124.500],
-  ["M7", 170.750, 164.500],
-  ["M7", 210.750, 4.500],
-  ["M7", 210.750, 44.500],
-  ["M7", 210.750, 84.500],
-  ["M7", 210.750, 124.500],
-  ["M7", 210.750, 164.500],
-  ["M7", 250.750, 4.500],
-  ["M7", 250.750, 44.500],
-  ["M7", 250.750, 84.500],
-  ["M7", 250.750, 124.500],
-  ["M7", 250.750, 164.500],
+  ["M7", 4.750, 24.500],
+  ["M7", 4.750, 64.500],
+  ["M7", 4.750, 104.500],
+  ["M7", 4.750, 144.500],
+  ["M7", 4.750, 184.500],
+  ["M7", 44.750, 24.500],
+  ["M7", 44.750, 64.500],
+  ["M7", 44.750, 104.500],
+  ["M7", 44.750, 144.500],
+  ["M7", 44.750, 184.500],
+  ["M7", 84.750, 24.500],
+  ["M7", 84.750, 64.500],
+  ["M7", 84.750, 104.500],
+  ["M7", 84.750, 144.500],
+  ["M7", 84.750, 184.500],
+  ["M7", 124.750, 24.500],
+  ["M7", 124.750, 64.500],
+  ["M7", 124.750, 104.500],
+  ["M7", 124.750, 144.500],
+  ["M7", 124.750, 184.500],
+  ["M7", 164.750, 24.500],
+  ["M7", 164.750, 64.500],
+  ["M7", 164.750, 104.500],
+  ["M7", 164.750, 144.500],
+  ["M7", 164.750, 184.500],
+  ["M7", 204.750, 24.500],
+  ["M7", 204.750, 64.500],
+  ["M7", 204.750, 104.500],
+  ["M7", 204.750, 144.500],
+  ["M7", 204.750, 184.500],
+  ["M7", 244.750, 24.500],
+  ["M7", 244.750, 64.500],
+  ["M7", 244.750, 104.500],
+  ["M7", 244.750, 144.500],
+  ["M7", 244.750, 184.500],
 ]
 sources.VSS = [
-  ["M7", 30.750, 24.500],
-  ["M7", 30.750, 64.500],
-  ["M7", 30.750, 104.500],
-  ["M7", 30.750, 144.500],
-  ["M7", 30.750, 184.500],
-  ["M7", 70.750, 24.500],
-  ["M7", 70.750, 64.500],
-  ["M7", 70.750, 104.500],
-  ["M7", 70.750, 144.500],
-  ["M7", 70.750, 184.500],
-  ["M7", 110.750, 24.500],
-  ["M7", 110.750, 64.500],
-  ["M7", 110.750, 104.500],
-  ["M7", 110.750, 144.500],
-  ["M7", 110.750, 184.500],
-  ["M7", 150.750, 24.500],
-  ["M7", 150.750, 64.500],
-  ["M7", 150.750, 104.500],
-  ["M7", 150.750, 144.500],
-  ["M7", 150.750, 184.500],
-  ["M7", 190.750, 24.500],
-  ["M7", 190.750, 64.500],
-  ["M7", 190.750, 104.500],
-  ["M7", 190.750, 144.500],
-  ["M7", 190.750, 184.500],
-  ["M7", 230.750, 24.500],
-  ["M7", 230.750, 64.500],
-  ["M7", 230.750, 104.500],
-  ["M7", 230.750, 144.500],
-  ["M7", 230.750, 184.500],
-  ["M7", 270.750, 24.500],
-  ["M7", 270.750, 64.500],
-  ["M7", 270.750, 104.500],
-  ["M7", 270.750, 144.500],
-  ["M7", 270.750, 184.500],
+  ["M7", 24.750, 4.500],
+  ["M7", 24.750, 44.500],
+  ["M7", 24.750, 84.500],
+  ["M7", 24.750, 124.500],
+  ["M7", 24.750, 164.500],
+  ["M7", 64.750, 4.500],
+  ["M7", 64.750, 44.500],
+  ["M7", 64.750, 84.500],
+  ["M7", 64.750, 124.500],
+  ["M7", 64.750, 164.500],
+  ["M7", 104.750, 4.500],
+  ["M7", 104.750, 44.500],
+  ["M7", 104.750, 84.500],
+  ["M7", 104.750, 124.500],
+  ["M7", 104.750, 164.500],
+  ["M7", 144.750, 4.500],
+  ["M7", 144.750, 44.500],
+  ["M7", 144.750, 84.500],
+  ["M7", 144.750, 124.500],
+  ["M7", 144.750, 164.500],
+  ["M7", 184.750, 4.500],
+  ["M7", 184.750, 44.500],
+  ["M7", 184.750, 84.500],
+  ["M7", 184.750, 124.500],
+  ["M7", 184.750, 164.500],
+  ["M7", 224.750, 4.500],
+  ["M7", 224.750, 44.500],
+  ["M7", 224.750, 84.500],
+  ["M7", 224.750, 124.500],
+  ["M7", 224.750, 164.500],
+  ["M7", 264.750, 4.500],
+  ["M7", 264.750, 44.500],
+  ["M7", 264.750, 84.500],
+  ["M7", 264.750, 124.500],
+  ["M7", 264.750, 164.500],
 ]
