@@ -385,10 +385,10 @@ Power
 The block has one supply pair, VDD and VSS. The package redistribution layer
 feeds them on M7 on a lattice of exactly 40 um for each net, the VSS points
 set 20 um from the VDD points in x and y. The block must be placed so that
-the lattice falls on VDD at (10.75 + 40i, 4.5 + 40j) um and VSS at
-(30.75 + 40i, 24.5 + 40j) um from its lower left corner, where a bundle of
-three M7 straps crosses a bundle of three M6 straps of the same net. There
-are 35 points on each net. The LEF gives each
+the lattice falls on VDD at (4.75 + 40i, 24.5 + 40j) um and VSS at
+(24.75 + 40i, 4.5 + 40j) um from its lower left corner, where the grid's M7
+straps cross its M6 straps of the same net and the static drop was judged.
+There are 35 points on each net. The LEF gives each
 point as a 0.544 um square pin on its strap, and ``chough_ctx.feeds.csv``
 lists the points with their current. The currents were taken from the sign-off
 command's own static IR analysis at the workload's power (its per-resistor

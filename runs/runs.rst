@@ -38,7 +38,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 28,389 (cells and macros)
    * - ``make ci-flow`` with the port-register move and a ten-round route
-     - the commit that adds this row
+     - 57d098a
      - detailed placement, one global route
      - 0.0
      - 0.0
@@ -47,7 +47,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 28,411 (cells and macros)
    * - ``make cts`` (clock trees, SRAM clocks joined after the tree, SDC sourced again, setup and hold repair)
-     - the commit that adds this row
+     - 57d098a
      - clock tree
      - -32.0
      - -130.4
@@ -94,7 +94,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 28,712 (cells and macros)
 
    * - ``make eco`` on a copy of the second run's routed database, four trials (run record "ECO slew pins and a trial incremental route")
-     - the commit that adds this row
+     - 57d098a
      - ECO, stopped in or before detailed routing
      - -33.5 before the ECO
      - -1,313.5 before the ECO
@@ -104,7 +104,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not reached
 
    * - ``make cts`` with the port registers' own leaves, on the placed database of 570a8a5 (run record "Port register leaves")
-     - the commit that adds this row
+     - 57d098a
      - clock tree
      - +2.7
      - 0.0
@@ -114,7 +114,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 12,125 (standard cells, 86,301 of them; SLVT 3.7%)
 
    * - ``make place cts`` with the scan chain ends beside the clock pins (run record "Scan chain ends")
-     - the commit that adds this row
+     - 57d098a
      - clock tree
      - +2.7
      - 0.0
@@ -136,7 +136,7 @@ that measure them, and the sign-off figures from ``signoff run``.
    * - ``make ir-gated-powers ir-trial`` with the macro clocks gated by their
        enables, on a routed database of the lattice grid (run record "Macro
        current and the static drop")
-     - the commit that adds this row
+     - 57d098a
      - static drop trial, 4.15% on VDD and 4.23% on VSS with every macro gated
      - not timed
      - not timed
@@ -156,6 +156,20 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow, 1 corner-spacing marker in sign-off
      - 12,679 (standard cells, 92,295 of them; SLVT 4.3%)
 
+   * - ``make ir-report ir-trial`` on a routed database of the lattice grid,
+       lattice placements and straps over the west register files, then
+       ``make floorplan`` with the chosen grid (run record "Grid and register
+       files against the feed lattice")
+     - 57d098a
+     - floorplan; static drop trial 3.70% on VDD and 3.78% on VSS, M6 share
+       19.7%, M7 19.5%
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -173,3 +187,4 @@ Records:
 * Macro current and the static drop
 * Release 1.0 run
 * Strap share, static drop and top layer of release 1.0
+* Grid and register files against the feed lattice
