@@ -908,8 +908,16 @@ gates. The ungated ones (the fabric input registers on the east edge and a
 few status registers on the west) are taken off the builder's leaves after
 the tree is built, where they shared leaves with inner registers, and get
 leaf buffers of their own, one to every 20 registers in order along the
-edge. Each of these leaves is a ``BUFx12f`` fed from the net that fed the
-builder's leaf of most of its registers. An ICG with its enable tied high
+edge. Each of these leaves is a ``BUFx12f`` beside its registers. On the
+east edge the leaves are fed by a tree of their own, in which no net is
+longer than 45 um. A trunk of ``BUFx12f`` buffers runs from the ungated
+tree of ``clk_fab`` to each run of leaves along the edge, and the run is
+then split in halves down to four leaves a buffer. Delays at the head of
+each trunk bring its registers to the mean arrival at SS. The tree is built
+this way because the routes of long clock nets near the edge cannot be seen
+at the clock tree stage. On the west edge, where the seven ungated host
+registers sit on three leaves close to the tree, each leaf is fed from the
+net that fed the builder's leaf of most of its registers. An ICG with its enable tied high
 was not used for them, because OpenSTA passes no rising edge through such a
 gate and the flow would leave its registers untimed.
 

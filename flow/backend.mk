@@ -189,3 +189,32 @@ ir-trial-case:
 	  echo "FAIL ir-trial-case: the trial ran without feed points"; exit 1; \
 	elif grep -q 'FLW-0150' $(IR_TRIAL_DIR)_case.log; then echo "PASS ir-trial-case: the trial stops without feed points"; \
 	else echo "FAIL ir-trial-case: the trial stopped for another reason"; exit 1; fi
+
+# port register arrivals against the clock's mean, one session a corner,
+# from a plain global route of the tree stage's database (or from the
+# database and SPEF named by PORT_CLOCK_DB and PORT_CLOCK_PARASITICS)
+PORT_CLOCK_DIR ?= $(BUILD)/port_clock
+PORT_CLOCK_DB ?= $(PORT_CLOCK_DIR)/global.odb
+PORT_CLOCK_PARASITICS ?= global
+PORT_CLOCK_TRACE ?= u_core.beat_data[38]_reg
+
+.PHONY: port-clock port-clock-case
+$(PORT_CLOCK_DIR)/global.odb: $(CTS_DIR)/chough_ctx.odb flow/checks/trial_route.tcl $(BACKEND_TCL)
+	@mkdir -p $(@D)
+	DB=$< OUT=$@ $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/trial_route.log flow/checks/trial_route.tcl
+
+port-clock: $(PORT_CLOCK_DB)
+	@mkdir -p $(PORT_CLOCK_DIR)
+	for corner in $(CORNER_NAMES); do \
+	  CORNER=$$corner DB=$(PORT_CLOCK_DB) PARASITICS=$(PORT_CLOCK_PARASITICS) REPORT=$(PORT_CLOCK_DIR)/$$corner.txt \
+	    TRACE='$(PORT_CLOCK_TRACE)' $(OPENROAD) -threads 1 -log $(PORT_CLOCK_DIR)/$$corner.log flow/checks/port_clock.tcl || exit 1; \
+	done
+
+# with a SPEF that does not exist the report must stop
+port-clock-case: $(PORT_CLOCK_DB)
+	@mkdir -p $(PORT_CLOCK_DIR)
+	@if CORNER=SS DB=$(PORT_CLOCK_DB) PARASITICS=$(PORT_CLOCK_DIR)/no_such.spef REPORT=$(PORT_CLOCK_DIR)/case.txt \
+	  $(OPENROAD) -threads 1 flow/checks/port_clock.tcl > $(PORT_CLOCK_DIR)/case.log 2>&1; then \
+	  echo "FAIL port-clock-case: the report ran without parasitics"; exit 1; \
+	elif grep -q 'FLW-0161' $(PORT_CLOCK_DIR)/case.log; then echo "PASS port-clock-case: the report stops without parasitics"; \
+	else echo "FAIL port-clock-case: the report stopped for another reason"; exit 1; fi

@@ -564,3 +564,208 @@ proc port_latency_summary {corner clock pattern} {
   utl::report [format "%s port registers at %s: %d, %.1f ps early to %.1f ps late against the mean of %.1f ps" \
     $clock $corner [llength $times] $early $late $target]
 }
+
+# port leaf trunks
+
+proc new_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  set outline [$buffer getBBox]
+  $buffer setLocation [expr {round($x - [$outline getDX] / 2)}] [expr {round($y - [$outline getDY] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Leaves split in halves by count until a node drives at most fanout of
+# them, so that every leaf of a run sits the same number of levels down.
+proc port_node {prefix leaves fanout master} {
+  if {[llength $leaves] <= $fanout} {
+    set children $leaves
+  } else {
+    set half [expr {([llength $leaves] + 1) / 2}]
+    set children [list \
+      [port_node ${prefix}_0 [lrange $leaves 0 [expr {$half - 1}]] $fanout $master] \
+      [port_node ${prefix}_1 [lrange $leaves $half end] $fanout $master]]
+  }
+  set xs {}
+  set ys {}
+  foreach child $children {
+    lassign [buffer_centre $child] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set node [new_clock_buffer $prefix $master [mean $xs] [mean $ys]]
+  set net [[$node findITerm Y] getNet]
+  foreach child $children {
+    set input [$child findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  return $node
+}
+
+# drop clock buffers that were left without loads, and those above them
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![clock_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+# mean arrival of the registers below a buffer at one corner, in ps
+proc registers_arrival {head clock corner} {
+  set times {}
+  set nets [list [[$head findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[register_cell $inst]} {
+        lappend times [pin_arrival $iterm $clock $corner]
+      } elseif {[clock_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [mean $times]
+}
+
+# The port leaves hung on builder nets that ran up to 80 um along the edge
+# with ten loads, and their routes there came out on M3 and with detours.
+# After routing the fabric port registers arrived 66 to 70 ps after the mean
+# at every corner, where the tree stage's estimate gave 15 ps. Each run of
+# leaves along an edge is therefore fed by a tree of its own, with no net
+# longer than step_um: a trunk of buffers from the ungated tree's first net
+# with more than one load, then halves down to fanout leaves a node. Delays
+# at the trunk head bring the run's registers to the clock's mean at the slow
+# corner, and a run that comes out late takes its trunk one net higher.
+proc port_leaf_trunks {clock master step_um fanout delay_cell delay_ps rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set db [ord::get_db]
+  set master [$db findMaster $master]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_port_leaf_* [$inst getName]]} {
+      lappend leaves [list $inst [lindex [buffer_centre $inst] 1]]
+    }
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 115 "$clock has no port leaves"
+  }
+
+  # the ungated tree's first net with more than one load
+  set net [[[lindex $leaves 0 0] findITerm A] getNet]
+  set tap $net
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [clock_buffer [$driver getInst]]} {
+    if {[llength [$net getITerms]] > 2} {
+      set tap $net
+    }
+    set net [[first_input [$driver getInst]] getNet]
+  }
+
+  # runs of leaves no more than step_um apart along the edge
+  set runs {}
+  set run {}
+  foreach leaf [lsort -integer -index 1 $leaves] {
+    if {[llength $run] && [lindex $leaf 1] - [lindex $run end 1] > $step_um * $dbu} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $leaf
+  }
+  lappend runs $run
+
+  set heads {}
+  set index 0
+  foreach run $runs {
+    set prefix ${clock}_port_node_[incr index]
+    set root [port_node $prefix [lmap leaf $run {lindex $leaf 0}] $fanout $master]
+
+    # trunk from the tap, across then along the edge
+    lassign [buffer_centre [[$tap getFirstOutput] getInst]] from_x from_y
+    lassign [buffer_centre $root] to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil(double($length) / ($step_um * $dbu)))}]
+    set next $root
+    for {set stage [expr {$count - 1}]} {$stage >= 0} {incr stage -1} {
+      set along [expr {$length * $stage / double($count)}]
+      set across [expr {abs($to_x - $from_x)}]
+      if {$along <= $across} {
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * $along}]
+        set y $from_y
+      } else {
+        set x $to_x
+        set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * ($along - $across)}]
+      }
+      set buffer [new_clock_buffer ${clock}_port_trunk_${index}_$stage $master $x $y]
+      [$next findITerm A] connect [[$buffer findITerm Y] getNet]
+      set next $buffer
+    }
+    [$next findITerm A] connect $tap
+    lappend heads $next
+  }
+  utl::info FLW 116 "$clock: [llength $leaves] port leaves in [llength $runs] runs, trunk from [$tap getName], [remove_unloaded_clock_buffers] builder buffers removed"
+
+  # trunk heads to the mean
+  set delays 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set target [register_mean $clock $::slow_corner]
+    set changed 0
+    foreach head $heads {
+      set offset [expr {[registers_arrival $head $clock $::slow_corner] - $target}]
+      utl::info FLW 117 [format "round %d: %s below %s at %+.1f ps from the mean" $round $clock [$head getName] $offset]
+      set input [$head findITerm A]
+      if {$offset > $delay_ps / 2.0} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+          continue
+        }
+        set upper [[first_input [$driver getInst]] getNet]
+        $input disconnect
+        $input connect $upper
+        incr changed
+      } elseif {-$offset > $delay_ps / 2.0} {
+        lassign [buffer_centre $head] x y
+        for {set count 0} {$count < round(-$offset / $delay_ps)} {incr count} {
+          set name ${clock}_port_delay_[incr delays]
+          insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$head getName]/A] \
+            -buffer_name $name -net_name ${name}_out -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+}

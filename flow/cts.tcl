@@ -56,6 +56,7 @@ balance_clock_gates $slow_corner BUFx2_ASAP7_75t_L 30 12 10 $macro_pins
 # port registers on leaves of their own
 port_leaf_groups clk_fab fab_* 20 BUFx12f_ASAP7_75t_L
 port_leaf_groups clk_host host_* 20 BUFx12f_ASAP7_75t_L
+port_leaf_trunks clk_fab BUFx12f_ASAP7_75t_L 45 4 BUFx2_ASAP7_75t_L 25 6
 estimate_parasitics -placement
 
 latency_summary $slow_corner $macro_pins

@@ -145,6 +145,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 (sign-off routing group on the trial route)
      - not measured
 
+   * - ``make cts port-clock`` with the east port leaves on trunks of their own, on the placed database of bee50a3 (run record "Port registers across corners")
+     - the commit that adds this row
+     - clock tree, one plain global route
+     - -10.6
+     - -12.9
+     - -3.2 at FF with the flow's extra 30 ps on inputs
+     - not counted
+     - not run
+     - 12,136 (standard cells, 86,359 of them; SLVT 3.7%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -160,3 +170,4 @@ Records:
 * Grid from the feed lattice
 * Third clean-checkout sign-off run
 * Macro current and the static drop
+* Port registers across corners
