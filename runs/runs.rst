@@ -170,6 +170,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - not measured
 
+   * - ``make cts port-clock`` with the east port leaves on trunks of their own, on the placed database of bee50a3 (run record "Port registers across corners")
+     - 88c9312
+     - clock tree, one plain global route
+     - -10.6
+     - -12.9
+     - -3.2 at FF with the flow's extra 30 ps on inputs
+     - not counted
+     - not run
+     - 12,136 (standard cells, 86,359 of them; SLVT 3.7%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -188,3 +198,4 @@ Records:
 * Release 1.0 run
 * Strap share, static drop and top layer of release 1.0
 * Grid and register files against the feed lattice
+* Port registers across corners
