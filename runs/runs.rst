@@ -94,7 +94,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 28,712 (cells and macros)
 
    * - ``make eco`` on a copy of the second run's routed database, four trials (run record "ECO slew pins and a trial incremental route")
-     - 57d098a
+     - d880c33
      - ECO, stopped in or before detailed routing
      - -33.5 before the ECO
      - -1,313.5 before the ECO
