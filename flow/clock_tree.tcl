@@ -117,7 +117,7 @@ proc clock_buffer {inst} {
 # registers, and after routing those registers saw up to 106 ps of clock slew
 # at the typical corner, against 60 ps. A buffer that drives registers only
 # and lies more than limit_um from their centre is moved to it.
-proc centre_leaf_buffers {limit_um} {
+proc centre_leaf_buffers {limit_um {skip_pattern ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
@@ -141,7 +141,8 @@ proc centre_leaf_buffers {limit_um} {
         break
       }
     }
-    if {$driver eq "NULL" || ![llength $xs] || ![clock_buffer $driver]} {
+    if {$driver eq "NULL" || ![llength $xs] || ![clock_buffer $driver]
+        || ($skip_pattern ne "" && [string match $skip_pattern [$driver getName]])} {
       continue
     }
 

@@ -57,6 +57,13 @@ balance_clock_gates $slow_corner BUFx2_ASAP7_75t_L 30 12 10 $macro_pins
 port_leaf_groups clk_fab fab_* 20 BUFx12f_ASAP7_75t_L
 port_leaf_groups clk_host host_* 20 BUFx12f_ASAP7_75t_L
 port_leaf_trunks clk_fab BUFx12f_ASAP7_75t_L 45 4 BUFx2_ASAP7_75t_L 25 6
+
+# A leaf that gave its port registers to the port leaves can be left far from
+# the registers it still drives: in release 1.0, clkbuf_leaf_245_clk_fab_regs
+# stood 54 um east of its one remaining register, whose clock pin then read
+# 62.0 ps of slew at the typical corner against 60. Leaves are centred again,
+# the port leaves aside.
+centre_leaf_buffers 10 *_port_leaf_*
 estimate_parasitics -placement
 
 latency_summary $slow_corner $macro_pins
