@@ -180,6 +180,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 12,136 (standard cells, 86,359 of them; SLVT 3.7%)
 
+   * - ECO repairs and an incremental detailed route on a copy of release 1.0's routed database, two attempts (run record "Incremental ECO route")
+     - f5832e4
+     - ECO, stopped in detailed routing (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - not counted
+     - 9,411 then 1,852 after the first two passes
+     - not measured
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -199,3 +209,4 @@ Records:
 * Strap share, static drop and top layer of release 1.0
 * Grid and register files against the feed lattice
 * Port registers across corners
+* Incremental ECO route
