@@ -927,7 +927,9 @@ each trunk bring its registers to the mean arrival at SS. The tree is built
 this way because the routes of long clock nets near the edge cannot be seen
 at the clock tree stage. On the west edge, where the seven ungated host
 registers sit on three leaves close to the tree, each leaf is fed from the
-net that fed the builder's leaf of most of its registers. An ICG with its enable tied high
+net that fed the builder's leaf of most of its registers. A builder's leaf
+that gave registers away is then moved again to the centre of the registers
+it still drives, when it lies more than 10 um from it. An ICG with its enable tied high
 was not used for them, because OpenSTA passes no rising edge through such a
 gate and the flow would leave its registers untimed.
 
