@@ -8,9 +8,9 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-These notes go with release 1.0. Figures marked with a run come from the
-release run, a clean-checkout ``make signoff`` at commit bee50a3 (run record
-"Release 1.0 run"), and those of the views from its ``make views-check``.
+These notes go with release 1.1. Figures marked with a run come from the
+release run, a clean-checkout ``make signoff`` at commit 04c24db (run record
+"Release 1.1 run"), and those of the views from its ``make views-check``.
 The block is not signed off, and the misses that a top must allow for are
 given where they arise.
 
@@ -164,15 +164,14 @@ The top must therefore balance its own registers on each channel against that
 arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
-of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` spread
-70.5 ps about the mean at SS (66.8 ps at TT, 65.8 ps at FF), over the 50 ps
-that sign-off allows, and those of ``clk_host`` 15.7 ps (release run). The
-outliers are the fabric data registers (``u_core.beat_data``), which are
-clocked about 65 ps later than the reference register at every corner, so the
-fabric data inputs miss hold at FF by 20.9 ps and setup at SS by 19.8 ps
-against the budgets below. Until this is mended, the link layer must hold
-``fab_rsp_dat`` 21 ps longer after the clock edge at FF than the budget
-asks and present it 20 ps earlier at SS. The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
+of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` lie
+within 23.6 ps of the mean at SS (17.8 ps at TT, 14.4 ps at FF) and those of
+``clk_host`` within 21.9 ps (17.2 and 14.0 ps), against the 50 ps that
+sign-off allows (release run). The fabric data and valid inputs still miss
+setup at SS by up to 21.6 ps against the budgets below, because the flow gave
+them hold buffers for 30 ps more hold than the budget asks. Until this is
+mended, the link layer must present ``fab_rsp_dat`` and ``fab_rsp_dat_valid``
+22 ps earlier at SS than the budget asks. The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
 
 .. list-table:: Clock arrival in ps, early to late (views of the release run)
@@ -184,20 +183,20 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 392.8 to 449.7
-     - 334.4 to 487.9
-     - 241.6 to 283.9
-     - 211.7 to 258.9
+     - 383.6 to 441.2
+     - 333.9 to 491.4
+     - 244.7 to 287.3
+     - 212.3 to 263.5
    * - TT
-     - 295.6 to 337.9
-     - 257.7 to 390.4
-     - 181.3 to 212.3
-     - 161.4 to 197.6
+     - 289.5 to 332.8
+     - 256.6 to 395.3
+     - 185.9 to 217.6
+     - 162.0 to 202.4
    * - FF
-     - 242.8 to 277.1
-     - 213.8 to 336.9
-     - 148.3 to 173.1
-     - 131.4 to 166.6
+     - 238.6 to 273.8
+     - 212.4 to 343.0
+     - 153.7 to 179.3
+     - 131.0 to 167.3
 
 Timing models
 -------------
@@ -232,28 +231,28 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.2 (``fab_rsp_dat[69]``)
-     - -2.4 (``fab_rsp_dat[69]``)
-     - +1.9 (``host_req_hdr_ready``)
-     - +4.5 (``scan_out[6]``)
+     - +4.7 (``fab_rsp_hdr[0]``)
+     - -2.8 (``fab_rsp_hdr[0]``)
+     - +2.2 (``host_req_hdr_ready``)
+     - +4.7 (``scan_out[6]``)
    * - TT
-     - +3.4 (``fab_rsp_dat[69]``)
-     - -2.3 (``fab_rsp_dat[69]``)
-     - +1.6 (``host_req_hdr_ready``)
-     - +3.2 (``scan_out[5]``)
+     - +3.8 (``fab_rsp_hdr[0]``)
+     - -2.7 (``fab_rsp_hdr[0]``)
+     - +1.4 (``host_req_hdr_ready``)
+     - +3.3 (``scan_out[5]``)
    * - FF
-     - +2.4 (``fab_rsp_dat[69]``)
-     - -1.6 (``fab_rsp_dat[69]``)
-     - +2.3 (``host_req_hdr_ready``)
-     - +2.0 (``scan_out[2]``)
+     - +2.8 (``fab_rsp_hdr[0]``)
+     - -2.0 (``fab_rsp_hdr[0]``)
+     - +2.0 (``host_req_hdr_ready``)
+     - +2.1 (``scan_out[5]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
 and these views pass it at every corner. The optimism on setup and early
 clock-to-output is the clock driver's difference above.
 
 The models time the block's clock trees with the hand-off SDC's
-``BUFx4_ASAP7_75t_R`` driver on the clock ports, which gives an edge of
-79.6 ps at the ``clk_fab`` port at SS. An edge of another slew at the clock
+``BUFx4_ASAP7_75t_R`` driver on the clock ports, which gave an edge of
+79.6 ps at the ``clk_fab`` port at SS on the views of release 1.0. An edge of another slew at the clock
 pin changes the delay of the first clock buffer, which the models cannot
 show. Between an ideal edge and that one it is 13.2 ps at SS.
 
@@ -403,20 +402,20 @@ currents), not from a separate run of ``analyze_power_grid``.
      - Current per feed point
      - Block's own static drop
    * - VDD
-     - 185.9 mW at 0.7 V
-     - 265.6 mA
-     - 3.3 to 22.4 mA
-     - 28.0 mV (4.01%)
+     - 186.5 mW at 0.7 V
+     - 266.4 mA
+     - 2.0 to 25.4 mA
+     - 23.8 mV (3.40%)
    * - VSS
-     - 185.9 mW at 0.7 V
-     - 265.6 mA
-     - 1.0 to 27.7 mA
-     - 27.9 mV (3.99%)
+     - 186.5 mW at 0.7 V
+     - 266.4 mA
+     - 2.5 to 27.2 mA
+     - 24.0 mV (3.43%)
 
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
 specification's 3% limit is shared between the levels. The block's drop alone is
-over the whole limit in release 1.0, which stands in the pending list. The feed points
+over the whole limit in release 1.1, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit

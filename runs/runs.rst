@@ -190,6 +190,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 9,411 then 1,852 after the first two passes
      - not measured
 
+   * - ``make signoff`` on a clean clone, then ``signoff run --record`` (run record "Release 1.1 run")
+     - 04c24db
+     - sign-off
+     - -21.6 (sign-off, func SS)
+     - -96.9 (sign-off, 21 endpoints)
+     - -1.3 at FF (sign-off, 1 endpoint)
+     - 0
+     - 0 in the flow and in sign-off
+     - 12,735 (standard cells, 92,245 of them; SLVT 4.0%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -210,3 +220,4 @@ Records:
 * Grid and register files against the feed lattice
 * Port registers across corners
 * Incremental ECO route
+* Release 1.1 run

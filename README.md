@@ -11,48 +11,50 @@ end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
 
-Final layout of release 1.0 (commit bee50a3), drawn by `flow/picture.tcl`
+Final layout of release 1.1 (commit 04c24db), drawn by `flow/picture.tcl`
 with the M6 and M7 straps, the feed points (+ VDD, x VSS) and the standard
 cells shaded by top-level unit.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of commit bee50a3: one `make signoff` from a clean
-checkout at that commit (run record "Release 1.0 run"). Its results, the
+Release 1.1 is the build of commit 04c24db: one `make signoff` from a clean
+checkout at that commit (run record "Release 1.1 run"). Its results, the
 recorded figures (`runs/signoff.csv`) and the hand-off views (`views/`) are
-committed after it. The later commits change no input of a build stage. The
-sign-off configuration gained the list of committed views, and the pending
-list was brought up to what the run found.
+committed after it. The later commits change no input of a build stage: the
+pending list was brought up to what the run found, the views were copied,
+and the records, notes and this file were written.
 
 **The block is not signed off.** `signoff run --record` on that build ended
-`SIGNOFF OPEN` (25 checks passed, routing, IR, slack and clocks open), and
-`signoff run --release` ended `SIGNOFF FAIL` (26 passed, the same four
-failed), since the release bars allow nothing to be open. The misses are the static drop (4.01% and 3.99% against
-3%), setup and hold at the fabric data inputs (-19.8 ps at SS, -20.9 ps at
-FF), the port skew of `clk_fab` (70.5 ps against 50 ps), one clock pin at
-62.0 ps against 60 ps at TT, and one corner-spacing marker on M3.
-Each stands in `signoff/pending` with its figure and cause.
+`SIGNOFF OPEN` (26 checks passed; IR, slack and electrical open), since
+every miss stands in `signoff/pending`. `--release` was not run on it: its
+bars allow nothing open.
+The misses are the static drop (3.40% and 3.43% against 3%, after three
+attempts), setup at the fabric data inputs (-21.6 ps at SS on 21
+endpoints), hold at one SRAM input (-1.3 ps at FF) and slew on five ECO hold
+buffers at SS (491.8 ps worst against 320 ps). Release 1.0 (commit bee50a3,
+run record "Release 1.0 run") missed the port skew of `clk_fab`, hold on 103
+fabric inputs, one clock pin's slew and one M3 marker, all closed here.
 
 ## Targets and results
 
-Figures come from the release run at commit bee50a3 unless a row says
+Figures come from the release run at commit 04c24db unless a row says
 otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-19.8 ps** (func SS, 7 endpoints at `fab_rsp_dat` into `u_core.beat_data`); TT +108.6 ps, FF +170.7 ps; shift +759.8 ps | sign-off |
-| Hold, every mode, SS, TT and FF | slack of 0 or more | **-20.9 ps** at FF (103 endpoints, the same inputs); TT +7.9 ps, SS +23.6 ps | sign-off |
-| Clock-pin slew at TT | at most 60 ps | **62.0 ps** at one pin of 13,645 | sign-off |
-| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | **70.5 ps** on clk_fab at SS (66.8 TT, 65.8 FF) at `u_core.beat_data`; clk_host 15.7 ps | sign-off |
-| Slew | at most 320 ps | no pin over at any corner | sign-off |
-| Routing | no marker | **1** corner-spacing marker on M3 | sign-off |
-| DRC, LVS | clean | pass (DRC on 111 of 551 windows, as sign-off samples) | sign-off |
-| SLVT share | at most 28% of instances | 4.3% (4,002 of 92,295) | `make final-checks` |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-21.6 ps** (func SS, 21 endpoints at `fab_rsp_dat` and `fab_rsp_dat_valid`); TT +95.2 ps, FF +155.5 ps; shift +764.6 ps | sign-off |
+| Hold, every mode, SS, TT and FF | slack of 0 or more | **-1.3 ps** at FF (1 endpoint, `wd_in[90]` of replay macro 2); TT +13.3 ps, SS +21.0 ps | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 44.8 ps | sign-off |
+| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 23.6 ps at SS (17.8 TT, 14.4 FF); clk_host 21.9 ps (17.2, 14.0) | sign-off |
+| Slew | at most 320 ps | **491.8 ps** at SS on 5 pins (ECO hold buffers into two replay macros); none over at TT and FF | sign-off |
+| Routing | no marker | none | sign-off |
+| DRC, LVS | clean | pass (DRC on the windows that sign-off samples) | sign-off |
+| SLVT share | at most 28% of instances | 4.0% (3,720 of 92,245) | `make final-checks` |
 | Outline | rectangle, 3:2 wide, at most 53,600 um2 | die 283.50 x 189.00 um (53,581.5 um2), core 277.02 x 184.68 um | `make place-checks`, sign-off goals |
-| Starting utilization | 54% | 53.75% of 51,160 um2 | `make place-checks` |
-| Static IR drop, VDD and VSS | at most 3% | **4.01%** (28.0 mV) and **3.99%** (27.9 mV) at 185.9 mW | sign-off |
-| Strap share of M6 tracks | at most 20% | 19.8% (570 of 2,886) | floorplan stage |
-| Strap share of M7 tracks | at most 20% | 18.9% (817 of 4,328) | floorplan stage |
+| Starting utilization | 54% | 53.7% of 51,160 um2 | floorplan stage |
+| Static IR drop, VDD and VSS | at most 3% | **3.40%** (23.8 mV) and **3.43%** (24.0 mV) at 186.5 mW | sign-off |
+| Strap share of M6 tracks | at most 20% | 19.7% (569 of 2,886) | floorplan stage |
+| Strap share of M7 tracks | at most 20% | 19.5% (845 of 4,328) | floorplan stage |
 | Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks` |
 | Scan shift | every chain | 16 chains, 13,645 flops, every `scan_out` bit and every flop right | `make scan-shift` |
 | Four-state reset | no control output unknown | passes | `make four-state` |
@@ -61,19 +63,20 @@ otherwise.
 | Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | sign-off |
 | Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | sign-off |
 | Mutants | at least 85% | 86.7% (26 of 30), control 90% | sign-off |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,295 after the ECO | sign-off |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,245 after the ECO | sign-off |
 | SRAM macros | 21 | 21 | sign-off |
 
-The strap share, the drop with its maps and the check for geometry above M7
-are shown with their method of counting in the run record "Strap share,
-static drop and top layer of release 1.0".
+The method of counting the strap share, with the drop maps and the check for
+geometry above M7, is shown on release 1.0 in the run record "Strap share,
+static drop and top layer of release 1.0"; the shares above are the
+floorplan stage's count for the third grid.
 
 ## Hand-off views
 
 `make handoff` builds the hand-off set from the final database into
 `build/final`, and `make views-check` compares it with the flat block and
 the interface (both run at the end of `make signoff`). The views of release
-1.0 that are small enough for the repository are committed in `views/`, and
+1.1 that are small enough for the repository are committed in `views/`, and
 sign-off's `rebuilt` check compares them with each new build.
 
 | View | File | Committed |
@@ -86,7 +89,7 @@ sign-off's `rebuilt` check compares them with each new build.
 | Written SDC of each mode | `chough_ctx.func.sdc`, `chough_ctx.shift.sdc` | yes |
 | Feed points with their current | `chough_ctx.feeds.csv` | yes |
 
-The models lie within 4.5 ps of the flat block at every corner
+The models lie within 4.7 ps of the flat block at every corner
 (`make views-check`, release run). The integration notes (doc/integration.rst)
 give the footprint, pins, clocks, budgets, resets, scan, supply and stack.
 
@@ -103,30 +106,34 @@ mutants caught (18 of 20 in control logic); the protocol models
 the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
 routing and the ECO with no overflow and no router violation; the hand-off
-set and its checks; the strap share of M6 and M7 and nothing above M7. In
-sign-off, slew, DRC, LVS, grid, macros, placement, equivalence, RTL match,
+set and its checks; the strap share of M6 and M7 and nothing above M7; the
+port registers within 30 ps of the mean clock arrival at every corner. In
+sign-off, routing, clocks, DRC, LVS, grid, macros, placement, equivalence, RTL match,
 gate-level simulation, structure, crossings, coverage, mutants, power,
 constraints, exceptions, corners, parasitics, the SDC and the rebuilt views
 passed.
 
 Open (each listed in `signoff/pending`):
 
-* Static IR drop is 4.01% on VDD and 3.99% on VSS against 3%. The grid
-  built from the feed lattice (first attempt, in the release) took it down
-  from 9.05% and 10.14%. Gating the SRAM clocks by their enables (second
-  attempt, run record "Macro current and the static drop") would save only
-  11.9 mW and read 4.15% and 4.23% in the drop trial, so the RTL is
-  unchanged. What is left is on M6 over the west register files, 20 um
-  from the nearest feed column of the net.
-* The fabric data port registers (`u_core.beat_data`) miss setup at SS,
-  hold at FF and the port skew. The clock-tree stage gives them leaves of
-  their own, which came within 15 ps of the mean with estimated wires but
-  are 70 ps after it once routed, because two nets of the tree above them
-  took detours on M2 to M5 (run record "Release 1.0 run"). The host side improved to 15.7 ps with the same change.
-* One clock pin at 62.0 ps against the 60 ps clock-slew limit at TT.
-* One corner-spacing marker on M3 that sign-off's routing check finds and
-  the flow's router did not.
-* The ECO stage still routes every signal net again (40 minutes).
+* Static IR drop is 3.40% on VDD and 3.43% on VSS against 3%, after three
+  attempts: the grid built from the feed lattice (release 1.0, 4.01% and
+  3.99%), gating the SRAM clocks by their enables (11.9 mW saved, 4.15% and
+  4.23% in the drop trial, RTL unchanged; run record "Macro current and the
+  static drop") and the lattice moved west with straps moved over the west
+  register files (this release; run record "Grid and register files against
+  the feed lattice"). Both strap shares are at the 20% limit.
+* Setup at SS on the fabric data and valid inputs, -21.6 ps. The port
+  registers now sit at the mean clock arrival, but the flow still repairs
+  input hold with 30 ps more than the budget, and the hold buffers that buys
+  cost the setup (run record "Release 1.1 run").
+* Five pins over the slew limit at SS: delay cells that the ECO's hold
+  repair put in front of the write data of two replay macros.
+* Hold at FF at one SRAM input, -1.3 ps.
+* The ECO stage still routes every signal net again (42 minutes). An
+  incremental route was tried and stopped twice on kept pins without access
+  (run record "Incremental ECO route").
+* CI takes about 22 minutes against an aim of 20; it was not trimmed in this
+  release.
 * The cell count is 67,491 at synthesis against the requirements' estimate
   of about 48,000. The design has 13,645 flops, and the kit's flops that
   have a scan twin give only QN, which brings 8,823 inverters at synthesis.
