@@ -186,7 +186,8 @@ What closed
 What is open, and why
 ---------------------
 
-* Setup at SS on the fabric data and valid inputs, -21.6 ps on 21 endpoints.
+* Setup at SS, -21.6 ps on 21 endpoints. The five worst that sign-off lists
+  are fabric data and valid inputs; the other 16 were not listed or read.
   The port registers sit 41.5 ps before the reference register of the input
   budgets at SS in the ECO's view (406.5 against 448.0 ps for
   ``beat_data[58]``), and the path carries four hold buffers and an input

@@ -29,8 +29,8 @@ and the records, notes and this file were written.
 every miss stands in `signoff/pending`. `--release` was not run on it: its
 bars allow nothing open.
 The misses are the static drop (3.40% and 3.43% against 3%, after three
-attempts), setup at the fabric data inputs (-21.6 ps at SS on 21
-endpoints), hold at one SRAM input (-1.3 ps at FF) and slew on five ECO hold
+attempts), setup at SS (-21.6 ps on 21
+endpoints, worst at the fabric data inputs), hold at one SRAM input (-1.3 ps at FF) and slew on five ECO hold
 buffers at SS (491.8 ps worst against 320 ps). Release 1.0 (commit bee50a3,
 run record "Release 1.0 run") missed the port skew of `clk_fab`, hold on 103
 fabric inputs, one clock pin's slew and one M3 marker, all closed here.
@@ -42,7 +42,7 @@ otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-21.6 ps** (func SS, 21 endpoints at `fab_rsp_dat` and `fab_rsp_dat_valid`); TT +95.2 ps, FF +155.5 ps; shift +764.6 ps | sign-off |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-21.6 ps** (func SS, 21 endpoints; the five worst that sign-off lists are `fab_rsp_dat` and `fab_rsp_dat_valid`); TT +95.2 ps, FF +155.5 ps; shift +764.6 ps | sign-off |
 | Hold, every mode, SS, TT and FF | slack of 0 or more | **-1.3 ps** at FF (1 endpoint, `wd_in[90]` of replay macro 2); TT +13.3 ps, SS +21.0 ps | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 44.8 ps | sign-off |
 | Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 23.6 ps at SS (17.8 TT, 14.4 FF); clk_host 21.9 ps (17.2, 14.0) | sign-off |
@@ -122,7 +122,8 @@ Open (each listed in `signoff/pending`):
   static drop") and the lattice moved west with straps moved over the west
   register files (this release; run record "Grid and register files against
   the feed lattice"). Both strap shares are at the 20% limit.
-* Setup at SS on the fabric data and valid inputs, -21.6 ps. The port
+* Setup at SS, -21.6 ps on 21 endpoints, worst at the fabric data and valid
+  inputs. The port
   registers now sit at the mean clock arrival, but the flow still repairs
   input hold with 30 ps more than the budget, and the hold buffers that buys
   cost the setup (run record "Release 1.1 run").
