@@ -102,7 +102,14 @@ set modes {func shift}
 set mode_sdc [dict create \
   func $root/flow/chough_ctx.func.sdc \
   shift $root/flow/chough_ctx.shift.sdc]
-set input_hold_margin_ps 30
+# The flow's data inputs keep this much more hold than sign-off asks. 30 ps
+# served while the port registers sat up to 66 ps from the mean arrival; with
+# the port leaves they sit within 24 ps, and in release 1.1 the 30 ps (with
+# the ECO's 10 ps hold margin) put four HB2 cells on fab_rsp_dat[58], which
+# then missed setup at SS by 21.6 ps while sign-off read its hold at FF with
+# 17.7 ps to spare. 10 ps covers the sign-off reference register's offset
+# from the mean.
+set input_hold_margin_ps 10
 
 # wire estimates scaled against extraction
 # On the first routed database the kit's figures gave 56 ps of setup slack

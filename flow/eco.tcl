@@ -167,6 +167,58 @@ proc split_long_wires {report} {
   return $count
 }
 
+# A hold cell is a weak driver (HB2xp67). In release 1.1 the ECO put five of
+# them at the driver end of nets to two replay macros' write-data pins, 48 um
+# apart (21 fF routed), and they reached 369 to 492 ps of slew at SS; the
+# slew repair had judged them on the wire estimates. The HB2 cells that drove
+# 30 to 40 um to one register stayed under the limit. So each hold cell that
+# this ECO adds and that drives a macro pin, or a net wider than max_um,
+# drives a BUFx4f beside it, and that buffer drives the net.
+proc isolate_hold_cells {before_place max_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_place [$inst getName]]
+        || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set xs {}
+      set ys {}
+      set macro 0
+      foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[[[$term getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$macro || $span > $max_um} {
+        lassign [$inst getLocation] x y
+        dict set nets [$net getName] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $span $macro]
+      }
+    }
+  }
+  set count 0
+  dict for {net_name where} $nets {
+    lassign $where x y span macro
+    incr count
+    insert_buffer -net $net_name -buffer_cell BUFx4f_ASAP7_75t_R -location [list $x $y] \
+      -buffer_name hold_drive_buffer$count -net_name hold_drive_net$count
+    utl::info FLW 142 [format "buffer after the hold cell on %s (%.1f um, macro pin %d)" $net_name $span $macro]
+  }
+  utl::info FLW 143 "$count hold cells given a buffer to drive their nets"
+  return $count
+}
+
 # What the flavours cannot mend gets buffers, and the signal nets are routed
 # again. Placements are noted first to count the cells that change. Routing
 # every net again gave the M6 wire after hold33239 new neighbours and 2.4 fF
@@ -184,9 +236,13 @@ global_route -start_incremental
 split_long_wires $out/slew_before.rpt
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Hold repair keeps 20 ps of setup in hand: in release 1.1 it was judged on
+# the wire estimates with none, and the routed fabric inputs then missed
+# setup at SS by 21.6 ps.
 unset_dont_use [hold_cells]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
+isolate_hold_cells $before_place 40
 repair_design -slew_margin 20 -cap_margin 10
 
 # Hold repair can leave endpoints behind (RSZ-0064), mostly fabric data
