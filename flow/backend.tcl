@@ -21,8 +21,9 @@ proc read_flow_constraints {} {
     set_false_path -setup -from [get_ports $::scan_enable_port]
 
     # Sign-off times each corner alone, and its mean-arrival reference pin
-    # at FF came 18 ps ahead of the mean, so fabric input hold read 23 ps
-    # short there. The flow's input hold budget starts 30 ps earlier.
+    # at FF came 18 ps ahead of the mean when the port registers spread over
+    # 66 ps, so fabric input hold read 23 ps short there. The flow's input
+    # hold budget starts input_hold_margin_ps earlier (see config.tcl).
     foreach clock {clk_fab clk_host} prefix {fab host} {
       set inputs [get_ports -filter "direction == input" ${prefix}_*]
       set_input_delay {*}[at_mean_arrival $clock] -min -$::input_hold_margin_ps $inputs
