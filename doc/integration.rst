@@ -8,9 +8,9 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-These notes go with release 1.1. Figures marked with a run come from the
-release run, a clean-checkout ``make signoff`` at commit 04c24db (run record
-"Release 1.1 run"), and those of the views from its ``make views-check``.
+These notes go with release 1.2. Figures marked with a run come from the
+release run, a clean-checkout ``make signoff`` at commit bfd10b3 (run record
+"Release 1.2 run"), and those of the views from its ``make views-check``.
 The block is not signed off, and the misses that a top must allow for are
 given where they arise.
 
@@ -165,13 +165,10 @@ arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
 of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` lie
-within 23.6 ps of the mean at SS (17.8 ps at TT, 14.4 ps at FF) and those of
-``clk_host`` within 21.9 ps (17.2 and 14.0 ps), against the 50 ps that
-sign-off allows (release run). The fabric data and valid inputs still miss
-setup at SS by up to 21.6 ps against the budgets below, because the flow gave
-them hold buffers for 30 ps more hold than the budget asks. Until this is
-mended, the link layer must present ``fab_rsp_dat`` and ``fab_rsp_dat_valid``
-22 ps earlier at SS than the budget asks. The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
+within 30.3 ps of the mean at SS (24.5 ps at TT, 21.1 ps at FF) and those of
+``clk_host`` within 19.4 ps (14.8 and 11.7 ps), against the 50 ps that
+sign-off allows (release run). Every input and output meets the budgets
+below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
 
 .. list-table:: Clock arrival in ps, early to late (views of the release run)
@@ -183,20 +180,20 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 383.6 to 441.2
-     - 333.9 to 491.4
-     - 244.7 to 287.3
-     - 212.3 to 263.5
+     - 390.5 to 451.0
+     - 334.1 to 464.0
+     - 247.2 to 283.4
+     - 212.4 to 260.0
    * - TT
-     - 289.5 to 332.8
-     - 256.6 to 395.3
-     - 185.9 to 217.6
-     - 162.0 to 202.4
+     - 295.1 to 340.0
+     - 256.9 to 368.5
+     - 182.6 to 209.0
+     - 162.1 to 199.3
    * - FF
-     - 238.6 to 273.8
-     - 212.4 to 343.0
-     - 153.7 to 179.3
-     - 131.0 to 167.3
+     - 242.9 to 279.2
+     - 212.8 to 316.0
+     - 148.1 to 169.5
+     - 132.0 to 165.8
 
 Timing models
 -------------
@@ -231,20 +228,20 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.7 (``fab_rsp_hdr[0]``)
-     - -2.8 (``fab_rsp_hdr[0]``)
-     - +2.2 (``host_req_hdr_ready``)
+     - +4.6 (``fab_rsp_dat[60]``)
+     - -2.8 (``fab_rsp_dat[60]``)
+     - +1.7 (``host_req_hdr_ready``)
      - +4.7 (``scan_out[6]``)
    * - TT
-     - +3.8 (``fab_rsp_hdr[0]``)
-     - -2.7 (``fab_rsp_hdr[0]``)
-     - +1.4 (``host_req_hdr_ready``)
-     - +3.3 (``scan_out[5]``)
+     - +3.7 (``fab_rsp_dat[60]``)
+     - -2.6 (``fab_rsp_dat[60]``)
+     - +1.2 (``host_req_hdr_ready``)
+     - +3.4 (``scan_out[5]``)
    * - FF
-     - +2.8 (``fab_rsp_hdr[0]``)
-     - -2.0 (``fab_rsp_hdr[0]``)
-     - +2.0 (``host_req_hdr_ready``)
-     - +2.1 (``scan_out[5]``)
+     - +2.7 (``fab_rsp_dat[60]``)
+     - -1.9 (``fab_rsp_dat[60]``)
+     - +1.8 (``host_req_hdr_ready``)
+     - +2.1 (``scan_out[2]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
 and these views pass it at every corner. The optimism on setup and early
@@ -410,12 +407,12 @@ currents), not from a separate run of ``analyze_power_grid``.
      - 186.5 mW at 0.7 V
      - 266.4 mA
      - 2.5 to 27.2 mA
-     - 24.0 mV (3.43%)
+     - 24.0 mV (3.42%)
 
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
 specification's 3% limit is shared between the levels. The block's drop alone is
-over the whole limit in release 1.1, which stands in the pending list. The feed points
+over the whole limit in release 1.2, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit

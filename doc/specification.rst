@@ -1002,8 +1002,10 @@ each reading the previous checkpoint and writing its own, driven by make.
      - global and detailed routing
    * - eco
      - threshold-voltage swaps for setup, slew and hold repair on the routed
-       database, then a new detailed route of every signal net along the
-       saved guides
+       database (hold repair keeps 20 ps of setup in hand, and a new hold
+       cell that drives a macro pin or a net wider than 40 um drives a
+       buffer beside it), then a new detailed route of every signal net
+       along the saved guides
    * - final
      - GDS, LEF, Liberty for each corner, SPEF, netlist and SDC
 

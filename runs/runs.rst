@@ -200,6 +200,26 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow and in sign-off
      - 12,735 (standard cells, 92,245 of them; SLVT 4.0%)
 
+   * - ECO stage of bfd10b3 on release 1.1's routed database, three threads, stopped in detailed routing (run record "Release 1.2 run", "ECO trial")
+     - bfd10b3
+     - ECO, stopped in the first detailed-route pass
+     - not timed
+     - not timed
+     - +1.7 at FF before routing, with the flow's extra 10 ps on inputs
+     - not counted
+     - 44,637 after the first pass
+     - not measured
+
+   * - ``make signoff`` on a clean clone, then ``signoff run --record`` (run record "Release 1.2 run")
+     - bfd10b3
+     - sign-off
+     - +11.2 (sign-off, func SS)
+     - 0 (sign-off)
+     - +3.5 at FF (sign-off)
+     - 0
+     - 0 in the flow and in sign-off
+     - 12,769 (standard cells, 92,691 of them; SLVT 4.5%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -221,3 +241,4 @@ Records:
 * Port registers across corners
 * Incremental ECO route
 * Release 1.1 run
+* Release 1.2 run
