@@ -8,7 +8,7 @@ was stopped in its detailed route, before this run's own detailed route
 began (see "ECO trial" below). The whole make took 3 hours 46 minutes.
 
 After it, the pending list was brought up to date and the hand-off views
-were copied from this build (commit 06d8ec3, which changes no build input
+were copied from this build (commit 306aab0, which changes no build input
 other than a comment in ``flow/backend.tcl``), and
 ``signoff run signoff/chough_ctx.toml --record -j 12`` was run on the same
 build.
