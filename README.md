@@ -138,9 +138,10 @@ Open (each listed in `signoff/pending`):
 * The ECO stage still routes every signal net again (36 minutes). An
   incremental route was tried and stopped twice on kept pins without access
   (run record "Incremental ECO route").
-* CI took 1,151 s (19.2 minutes) on the last landing of release 1.1, and a
-  dry run on a clean clone with no other load took 20 min 15 s, against an
-  aim of 20 minutes. Nothing was trimmed; the mutants (about 400 s) are the
+* CI time sits at the aim of 20 minutes without trimming: 1,151 s on the
+  last landing of release 1.1, 20 min 15 s and 1,037 s in dry runs of
+  `.ci/run` on clean clones (release 1.1 and this release's results commit)
+  with no other load. Nothing was trimmed; the mutants (about 400 s) are the
   largest single step of the function branch.
 * The cell count is 67,491 at synthesis against the requirements' estimate
   of about 48,000. The design has 13,645 flops, and the kit's flops that
