@@ -159,6 +159,51 @@ The fix belongs in the clock-tree stage: a leaf whose registers fall into
 groups that far apart gets one buffer per group. It needs a new run, which
 did not fit in this release.
 
+Of the 1,245 leaf nets of this run whose loads are all registers, 56 span
+more than 40 um between their registers (widest 84.5 um, nine registers on
+``clknet_3_5__leaf_clock_gate_23_part2_gclk``); this leaf is the twelfth
+widest, so the miss is one case of a wider pattern.
+
+Leaf split at the tree stage (trial)
+------------------------------------
+
+``split_wide_leaves`` (branch ``dev-leafsplit``, commit d29d936, kept off
+the flow) cuts each such leaf at the widest gap between its registers along
+its longer side and gives the far group a buffer of the driver's master,
+fed from the driver's input net, at the group's centre. The tree stage of
+that commit was run on this run's placed database (12 threads, 10 min) and
+compared with this run's own tree stage, both read with the flow's wire
+estimates at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run's tree stage
+     - With the split
+   * - leaves split
+     - none
+     - 56
+   * - leaves over 40 um, widest
+     - 56, 84.5 um
+     - 3, 41.2 um
+   * - clk_fab port registers at SS against the mean
+     - 8.6 early to 3.0 late
+     - 9.1 early to 2.6 late
+   * - setup WNS at SS, flow's view
+     - -10.6 ps
+     - -15.4 ps
+   * - hold WNS at FF, flow's view
+     - +3.3 ps
+     - +3.3 ps
+   * - worst clock-pin slew, estimate at SS
+     - 67.1 ps (``clock_gate_42/CLK``)
+     - 67.1 ps (``clock_gate_42/CLK``)
+
+It was not routed, so it shows only that the split builds and keeps the
+port registers where they were; whether it closes the routed clock-pin slew
+needs a full run.
+
 Port registers
 --------------
 
