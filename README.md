@@ -129,7 +129,9 @@ Open (each listed in `signoff/pending`):
   same tree and placement it read under 44.8 ps in release 1.1; in this
   run its routed wire took a detour (27.2 fF against 10.2 fF). The
   fix is in the clock-tree stage, one buffer for each group of a leaf so
-  spread, and needs a new run (run record "Release 1.2 run").
+  spread (56 of 1,245 leaves span over 40 um), and needs a new run; a trial
+  of it at the tree stage, not routed, is on branch `dev-leafsplit` (run
+  record "Release 1.2 run").
 * The `clk_fab` port registers lie within 30.3 ps of the mean arrival at SS,
   0.3 ps over the project's own 30 ps (sign-off allows 50 ps). The register
   that sets it, `beat_data[77]`, read 23.6 ps in release 1.1 on the same
