@@ -161,6 +161,89 @@ proc centre_leaf_buffers {limit_um {skip_pattern ""}} {
   utl::info FLW 107 "$moved leaf clock buffers moved to their registers"
 }
 
+# A leaf whose registers lie far apart leaves its clock slew to the route: in
+# release 1.2 clknet_2_1__leaf_clock_gate_22_part1_gclk drove five registers
+# in two groups 58 um apart from a BUFx24 between them, read 10.2 fF and
+# 44.8 ps at most in release 1.1 and, with the same tree, 27.2 fF and
+# 83.1 ps at TT once its wire took a detour; 56 of 1,245 leaves spanned more
+# than 40 um. Such a leaf is cut at the widest gap between its registers
+# along its longer side, and the far group gets a buffer of the driver's
+# master of its own, fed from the driver's input net, at the group's centre.
+proc split_wide_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend sinks [list $iterm {*}[pin_location $iterm]]
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 2 || ![clock_buffer $driver]
+        || [string match *_port_* [$driver getName]]} {
+      continue
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $limit_um * $dbu} {
+      continue
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    set near [lrange $sorted 0 [expr {$cut - 1}]]
+    set far [lrange $sorted $cut end]
+
+    set input [first_input $driver]
+    set master [$driver getMaster]
+    set box [$driver getBBox]
+    incr split
+    set name [$driver getName]_far
+    set buffer [odb::dbInst_create $block $master $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm connect $far_net
+      }
+    }
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    foreach group [list $near $far] inst [list $driver $buffer] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 108 "$split leaf clock nets wider than $limit_um um split in two"
+}
+
 # the first clock gate above a clock pin, or "" on the ungated tree
 proc gate_above {iterm} {
   set net [$iterm getNet]
