@@ -929,7 +929,14 @@ at the clock tree stage. On the west edge, where the seven ungated host
 registers sit on three leaves close to the tree, each leaf is fed from the
 net that fed the builder's leaf of most of its registers. A builder's leaf
 that gave registers away is then moved again to the centre of the registers
-it still drives, when it lies more than 10 um from it. An ICG with its enable tied high
+it still drives, when it lies more than 10 um from it. A leaf net whose
+registers then span more than 40 um (width plus height of their pins' box)
+is cut at the widest gap between its registers along the longer side, and
+the far group gets a buffer of the leaf driver's cell type, fed from the
+driver's own input net; each of the two buffers is placed at the centre of
+its group. The port leaves are left as built. Without the split, a leaf's
+wire between groups far apart follows whatever path the router gives it,
+and so does its clock slew. An ICG with its enable tied high
 was not used for them, because OpenSTA passes no rising edge through such a
 gate and the flow would leave its registers untimed.
 
@@ -1005,7 +1012,8 @@ each reading the previous checkpoint and writing its own, driven by make.
        database (hold repair keeps 20 ps of setup in hand, and a new hold
        cell that drives a macro pin or a net wider than 40 um drives a
        buffer beside it), then a new detailed route of every signal net
-       along the saved guides
+       along the saved guides, extraction, and threshold-voltage swaps
+       again on any setup path that the new wires left short
    * - final
      - GDS, LEF, Liberty for each corner, SPEF, netlist and SDC
 

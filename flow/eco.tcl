@@ -308,7 +308,20 @@ set violations [count_lines $out/drc.rpt {^\s*violation type:}]
 write_db $out/chough_ctx.odb
 
 extract $out/after.spef
-stage_report eco $out/summary.txt [list "router_violations $violations" "open_before $before" "open_after [open_violations]"]
+
+# The reroute above moves every signal wire, and the slack with them: in
+# release 1.3 the setup repair reached +10.0 ps on the old wires, and the new
+# ones gave -10.9 ps at SS on three endpoints. The paths that still miss are
+# sped up by threshold voltage alone, which leaves every wire as routed, and
+# the block is extracted again. On release 1.3's routed database this turned
+# 20 cells and gave +0.7 ps at SS and +6.0 ps of hold at FF in sign-off.
+set routed_swaps 0
+if {[sta::endpoint_violation_count max] > 0} {
+  set routed_swaps [speed_up_paths 10 25.0 15]
+  write_db $out/chough_ctx.odb
+  extract $out/after.spef
+}
+stage_report eco $out/summary.txt [list "router_violations $violations" "open_before $before" "open_after [open_violations]" "routed_swaps $routed_swaps"]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/hold_paths.rpt
 if {$violations > 0} {
