@@ -8,9 +8,9 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-These notes go with release 1.2. Figures marked with a run come from the
-release run, a clean-checkout ``make signoff`` at commit bfd10b3 (run record
-"Release 1.2 run"), and those of the views from its ``make views-check``.
+These notes go with release 1.3. Figures marked with a run come from the
+release run, a clean-checkout ``make signoff`` at commit fca96a7 (run record
+"Release 1.3 run"), and those of the views from its ``make views-check``.
 The block is not signed off, and the misses that a top must allow for are
 given where they arise.
 
@@ -165,8 +165,8 @@ arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
 of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` lie
-within 30.3 ps of the mean at SS (24.5 ps at TT, 21.1 ps at FF) and those of
-``clk_host`` within 19.4 ps (14.8 and 11.7 ps), against the 50 ps that
+within 19.9 ps of the mean at SS (14.8 ps at TT, 12.5 ps at FF) and those of
+``clk_host`` within 22.2 ps (17.5 and 14.9 ps), against the 50 ps that
 sign-off allows (release run). Every input and output meets the budgets
 below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
@@ -180,20 +180,20 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 390.5 to 451.0
-     - 334.1 to 464.0
-     - 247.2 to 283.4
-     - 212.4 to 260.0
+     - 387.8 to 451.2
+     - 324.4 to 461.2
+     - 242.5 to 285.2
+     - 210.6 to 262.3
    * - TT
-     - 295.1 to 340.0
-     - 256.9 to 368.5
-     - 182.6 to 209.0
-     - 162.1 to 199.3
+     - 295.8 to 343.0
+     - 248.1 to 365.3
+     - 184.2 to 216.0
+     - 160.4 to 201.8
    * - FF
-     - 242.9 to 279.2
-     - 212.8 to 316.0
-     - 148.1 to 169.5
-     - 132.0 to 165.8
+     - 245.8 to 284.2
+     - 204.6 to 310.9
+     - 152.4 to 178.3
+     - 130.1 to 168.6
 
 Timing models
 -------------
@@ -228,20 +228,20 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.6 (``fab_rsp_dat[60]``)
-     - -2.8 (``fab_rsp_dat[60]``)
-     - +1.7 (``host_req_hdr_ready``)
-     - +4.7 (``scan_out[6]``)
+     - +4.4 (``fab_rsp_dat[127]``)
+     - -2.5 (``fab_rsp_dat[131]``)
+     - +2.1 (``host_req_hdr_ready``)
+     - +4.5 (``scan_out[6]``)
    * - TT
-     - +3.7 (``fab_rsp_dat[60]``)
-     - -2.6 (``fab_rsp_dat[60]``)
-     - +1.2 (``host_req_hdr_ready``)
-     - +3.4 (``scan_out[5]``)
+     - +3.5 (``fab_rsp_dat[127]``)
+     - -2.3 (``fab_rsp_dat[131]``)
+     - +1.5 (``host_req_hdr_ready``)
+     - +3.2 (``scan_out[5]``)
    * - FF
-     - +2.7 (``fab_rsp_dat[60]``)
-     - -1.9 (``fab_rsp_dat[60]``)
-     - +1.8 (``host_req_hdr_ready``)
-     - +2.1 (``scan_out[2]``)
+     - +2.5 (``fab_rsp_dat[127]``)
+     - -1.7 (``fab_rsp_dat[131]``)
+     - +2.2 (``host_req_hdr_ready``)
+     - +1.9 (``scan_out[13]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
 and these views pass it at every corner. The optimism on setup and early
@@ -399,20 +399,20 @@ currents), not from a separate run of ``analyze_power_grid``.
      - Current per feed point
      - Block's own static drop
    * - VDD
-     - 186.5 mW at 0.7 V
-     - 266.4 mA
+     - 186.7 mW at 0.7 V
+     - 266.8 mA
      - 2.0 to 25.4 mA
      - 23.8 mV (3.40%)
    * - VSS
-     - 186.5 mW at 0.7 V
-     - 266.4 mA
+     - 186.7 mW at 0.7 V
+     - 266.8 mA
      - 2.5 to 27.2 mA
      - 24.0 mV (3.42%)
 
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
 specification's 3% limit is shared between the levels. The block's drop alone is
-over the whole limit in release 1.2, which stands in the pending list. The feed points
+over the whole limit in release 1.3, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit

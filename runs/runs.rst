@@ -220,6 +220,26 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow and in sign-off
      - 12,769 (standard cells, 92,691 of them; SLVT 4.5%)
 
+   * - ``make signoff`` on a clean clone, then ``signoff run --record`` (run record "Release 1.3 run")
+     - fca96a7
+     - sign-off
+     - -10.9 (sign-off, func SS)
+     - -15.1 (sign-off, 3 endpoints)
+     - +6.0 at FF (sign-off)
+     - 0
+     - 0 in the flow and in sign-off
+     - 12,779 (standard cells, 92,544 of them; SLVT 4.4%)
+
+   * - threshold-voltage swap on that build's ECO database, two threads, then ``signoff run --only slack,clocks,electrical`` on it (run record "Release 1.3 run", "Setup")
+     - fca96a7, with the ECO's ``speed_up_paths``
+     - ECO database, 20 cells swapped, no wire changed
+     - +0.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +6.0 at FF (sign-off)
+     - not changed
+     - not changed
+     - not measured
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -242,3 +262,4 @@ Records:
 * Incremental ECO route
 * Release 1.1 run
 * Release 1.2 run
+* Release 1.3 run

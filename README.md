@@ -11,50 +11,53 @@ end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
 
-Final layout of release 1.2 (commit bfd10b3), drawn by `flow/picture.tcl`
+Final layout of release 1.3 (commit fca96a7), drawn by `flow/picture.tcl`
 with the M6 and M7 straps, the feed points (+ VDD, x VSS) and the standard
 cells shaded by top-level unit.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the build of commit bfd10b3: one `make signoff` from a clean
-checkout at that commit (run record "Release 1.2 run"). Its results, the
+Release 1.3 is the build of commit fca96a7: one `make signoff` from a clean
+checkout at that commit (run record "Release 1.3 run"). Its results, the
 recorded figures (`runs/signoff.csv`) and the hand-off views (`views/`) are
-committed after it. The later commits change no input of a build stage
-except one comment in `flow/backend.tcl`: the pending list was brought up
-to what the run found, the views were copied, and the records, notes and
-this file were written.
+committed after it. Commit bdd6bc2 brought the pending list up to what the
+run found and copied the views; it changes no build input. Commit 5cf643d,
+after the release run, adds a step to the ECO stage (below) that has not
+been through a clean-checkout run; the figures here do not include it.
 
 **The block is not signed off.** `signoff run --record` on that build ended
-`SIGNOFF OPEN` (27 checks passed; IR and clocks open), since every miss
-stands in `signoff/pending`. `--release` was not run on it: its bars allow nothing open.
-The misses are the static drop (3.40% and 3.42% against 3%, after three
-attempts) and the slew at three clock pins of one gated leaf (83.1 ps at TT
-against 60 ps), whose routed wire took a detour in this run. Against release
-1.1 (commit 04c24db, run record "Release 1.1 run"), setup at SS (-21.6 ps),
-hold at one SRAM input (-1.3 ps) and five slew pins on ECO hold cells
-closed; the clock-pin slew (44.8 ps there) opened, and the `clk_fab` port
-registers moved from 23.6 to 30.3 ps off the mean at SS, 0.3 ps over the
-project's own target.
+`SIGNOFF OPEN` (27 checks passed; IR and slack open), since every miss stands in `signoff/pending`.
+`--release` was not run on it: its bars allow nothing open. The misses are
+the static drop (3.40% and 3.42% against 3%, after three attempts) and
+setup at SS on three endpoints (-10.9 ps), which the ECO's own repair had at
++10.0 ps before its reroute of every signal net moved the wires. Against
+release 1.2 (commit bfd10b3, run record "Release 1.2 run"), the clock-pin
+slew closed (36.4 ps at TT, was 83.1 ps on three pins) by splitting wide
+clock leaves in the tree stage, and the port registers came within 22.2 ps
+of their clocks' mean arrival at every corner (was 30.3 ps), inside the
+project's own 30 ps. A threshold-voltage swap after the ECO's reroute, run
+as a trial on this build's ECO database, gave +0.7 ps at SS in sign-off's
+slack check; it is now the ECO's last step (commit 5cf643d), not yet
+through a clean-checkout run.
 
 ## Targets and results
 
-Figures come from the release run at commit bfd10b3 unless a row says
+Figures come from the release run at commit fca96a7 unless a row says
 otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | +11.2 ps (func SS); TT +121.8 ps, FF +177.8 ps; shift +762.5 ps | sign-off |
-| Hold, every mode, SS, TT and FF | slack of 0 or more | +3.5 ps at FF; TT +14.4 ps, SS +20.8 ps | sign-off |
-| Clock-pin slew at TT | at most 60 ps | **83.1 ps** on 3 of 13,645 pins (one gated leaf of five context-store registers 58 um apart, whose routed wire took a detour) | sign-off |
-| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab **30.3 ps** at SS (24.5 TT, 21.1 FF), 0.3 ps over the project's target; clk_host 19.4 ps (14.8, 11.7) | sign-off |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-10.9 ps** at func SS on 3 of 29,851 endpoints; TT +114.9 ps, FF +168.4 ps; shift +762.8 ps. Trial of the ECO's new last step on this build's database: +0.7 ps at SS | sign-off |
+| Hold, every mode, SS, TT and FF | slack of 0 or more | +6.0 ps at FF; TT +14.4 ps, SS +22.7 ps | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 36.4 ps (none of 13,645 pins over) | sign-off |
+| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 19.9 ps at SS (14.8 TT, 12.5 FF); clk_host 22.2 ps (17.5, 14.9) | sign-off |
 | Slew | at most 320 ps | none over at SS, TT and FF | sign-off |
 | Routing | no marker | none | sign-off |
 | DRC, LVS | clean | pass (DRC on the windows that sign-off samples) | sign-off |
-| SLVT share | at most 28% of instances | 4.5% (4,146 of 92,691) | `make final-checks` |
+| SLVT share | at most 28% of instances | 4.4% (4,058 of 92,544) | `make final-checks` |
 | Outline | rectangle, 3:2 wide, at most 53,600 um2 | die 283.50 x 189.00 um (53,581.5 um2), core 277.02 x 184.68 um | `make place-checks`, sign-off goals |
 | Starting utilization | 54% | 53.7% of 51,160 um2 | floorplan stage |
-| Static IR drop, VDD and VSS | at most 3% | **3.40%** (23.8 mV) and **3.42%** (24.0 mV) at 186.5 mW | sign-off |
+| Static IR drop, VDD and VSS | at most 3% | **3.40%** (23.8 mV) and **3.42%** (24.0 mV) at 186.7 mW | sign-off |
 | Strap share of M6 tracks | at most 20% | 19.7% (569 of 2,886) | floorplan stage |
 | Strap share of M7 tracks | at most 20% | 19.5% (845 of 4,328) | floorplan stage |
 | Geometry above M7 | none | none on M8, M9, V7, V8 or V9 in the GDS | `make final-checks` |
@@ -65,7 +68,7 @@ otherwise.
 | Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | sign-off |
 | Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | sign-off |
 | Mutants | at least 85% | 86.7% (26 of 30), control 90% | sign-off |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,691 after the ECO | sign-off |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,544 after the ECO | sign-off |
 | SRAM macros | 21 | 21 | sign-off |
 
 The method of counting the strap share, with the drop maps and the check for
@@ -78,20 +81,20 @@ floorplan stage's count for the third grid.
 `make handoff` builds the hand-off set from the final database into
 `build/final`, and `make views-check` compares it with the flat block and
 the interface (both run at the end of `make signoff`). The views of release
-1.2 that are small enough for the repository are committed in `views/`, and
+1.3 that are small enough for the repository are committed in `views/`, and
 sign-off's `rebuilt` check compares them with each new build.
 
 | View | File | Committed |
 |---|---|---|
-| GDS, seven-layer layer map | `chough_ctx.gds` | no (141 MB) |
+| GDS, seven-layer layer map | `chough_ctx.gds` | no (139 MB) |
 | LEF abstract with VDD and VSS pins at the feed points | `chough_ctx.lef` | yes |
 | Liberty, late and early, SS, TT and FF | `chough_ctx_{SS,TT,FF}.lib`, `chough_ctx_{SS,TT,FF}_early.lib` | yes |
 | Gate-level netlist | `chough_ctx.v` | no (11 MB) |
-| SPEF, each corner | `chough_ctx_{SS,TT,FF}.spef` | no (181 MB each) |
+| SPEF, each corner | `chough_ctx_{SS,TT,FF}.spef` | no (177 MB each) |
 | Written SDC of each mode | `chough_ctx.func.sdc`, `chough_ctx.shift.sdc` | yes |
 | Feed points with their current | `chough_ctx.feeds.csv` | yes |
 
-The models lie within 4.7 ps of the flat block at every corner
+The models lie within 4.5 ps of the flat block at every corner
 (`make views-check`, release run). The integration notes (doc/integration.rst)
 give the footprint, pins, clocks, budgets, resets, scan, supply and stack.
 
@@ -109,14 +112,24 @@ the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
 routing and the ECO with no overflow and no router violation; the hand-off
 set and its checks; the strap share of M6 and M7 and nothing above M7;
-setup and hold at every corner and mode, and slew. In sign-off, slack,
+hold at every corner and mode, slew, clock-pin slew and the port registers
+within 30 ps of their clocks' mean arrival. In sign-off, clocks,
 electrical, routing, DRC, LVS, grid, macros, placement, equivalence, RTL
 match, gate-level simulation, structure, crossings, coverage, mutants, power,
 constraints, exceptions, corners, parasitics, the SDC and the rebuilt views
 passed.
 
-Open (each listed in `signoff/pending`):
+Open (the first two listed in `signoff/pending`):
 
+* Setup at SS, -10.9 ps on three endpoints from `u_core.pick_index[1]` into
+  `u_core.u_context_state.generation[]` registers. The ECO's setup repair had
+  them at +10.0 ps; its reroute of every signal net then moved the slack
+  by about 21 ps. The flow's view and sign-off agree on -10.9 ps. The ECO
+  now ends with a threshold-voltage swap on the paths that still miss,
+  which keeps every wire (commit 5cf643d); on this build's ECO database it
+  turned 20 cells and sign-off's slack check read +0.7 ps at SS and +6.0 ps
+  of hold at FF. It has not been through a clean-checkout run (run record
+  "Release 1.3 run", "Setup").
 * Static IR drop is 3.40% on VDD and 3.42% on VSS against 3%, after three
   attempts: the grid built from the feed lattice (release 1.0, 4.01% and
   3.99%), gating the SRAM clocks by their enables (11.9 mW saved, 4.15% and
@@ -124,27 +137,19 @@ Open (each listed in `signoff/pending`):
   static drop") and the lattice moved west with straps moved over the west
   register files (release 1.1; run record "Grid and register files against
   the feed lattice"). Both strap shares are at the 20% limit.
-* Clock-pin slew at TT, 83.1 ps on three pins against 60 ps. One gated leaf
-  drives five context-store registers in two groups 58 um apart; with the
-  same tree and placement it read under 44.8 ps in release 1.1; in this
-  run its routed wire took a detour (27.2 fF against 10.2 fF). The
-  fix is in the clock-tree stage, one buffer for each group of a leaf so
-  spread (56 of 1,245 leaves span over 40 um), and needs a new run; a trial
-  of it at the tree stage, not routed, is on branch `dev-leafsplit` (run
-  record "Release 1.2 run").
-* The `clk_fab` port registers lie within 30.3 ps of the mean arrival at SS,
-  0.3 ps over the project's own 30 ps (sign-off allows 50 ps). The register
-  that sets it, `beat_data[77]`, read 23.6 ps in release 1.1 on the same
-  tree; the difference came with the routed clock wires. Listed as the
-  project's own row `port-skew`.
-* The ECO stage still routes every signal net again (36 minutes). An
+* The `clk_fab` port registers' arrival rests on the routed path of one
+  43 um hop of the east trunk (22.4 fF in release 1.2, 20.9 fF here, against
+  8.8 to 16.2 fF on its other hops): release 1.2 read 30.3 ps from the mean
+  and this release 19.9 ps on the same trunk. It passes now; a routing rule
+  for the trunk nets was not tried.
+* The ECO stage still routes every signal net again (40 minutes). An
   incremental route was tried and stopped twice on kept pins without access
   (run record "Incremental ECO route").
-* CI time sits at the aim of 20 minutes without trimming: 1,151 s on the
-  last landing of release 1.1, 20 min 15 s and 1,037 s in dry runs of
-  `.ci/run` on clean clones (release 1.1 and this release's results commit)
-  with no other load. Nothing was trimmed; the mutants (about 400 s) are the
-  largest single step of the function branch.
+* CI time sits under the aim of 20 minutes without trimming: 905 s on the
+  last landing of release 1.2, and 1,037 s and 953 s in dry runs of
+  `.ci/run` on clean clones of release 1.2's commits with no other load.
+  Nothing was trimmed; the mutants (about 400 s) are the largest single step
+  of the function branch.
 * The cell count is 67,491 at synthesis against the requirements' estimate
   of about 48,000. The design has 13,645 flops, and the kit's flops that
   have a scan twin give only QN, which brings 8,823 inverters at synthesis.
