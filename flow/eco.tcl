@@ -310,8 +310,8 @@ write_db $out/chough_ctx.odb
 extract $out/after.spef
 
 # The reroute above moves every signal wire, and the slack with them: in
-# release 1.3 the setup repair reached +10.0 ps on the old wires, and the new
-# ones gave -10.9 ps at SS on three endpoints. The paths that still miss are
+# release 1.3 the setup repair ended with +10.0 ps in its own report, and
+# the extracted new wires gave -10.9 ps at SS on three endpoints. The paths that still miss are
 # sped up by threshold voltage alone, which leaves every wire as routed, and
 # the block is extracted again. On release 1.3's routed database this turned
 # 20 cells and gave +0.7 ps at SS and +6.0 ps of hold at FF in sign-off.

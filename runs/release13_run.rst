@@ -169,10 +169,14 @@ with an ``OA21x2`` of the regular flavour taking 149 ps behind a buffer that
 drives 32.4 fF, and the launch clock arrives 67 ps after the capture clock
 (473.1 against 405.7 ps at SS).
 
-The ECO's own setup repair had this path at +10.0 ps on the routing stage's
-wires. The ECO then routes every signal net again, and the new wires gave
--10.9 ps: the ECO moved the slack it had just repaired by about 21 ps. The
-flow's view after the ECO and sign-off read the same -10.9 ps.
+Before its reroute, the ECO's setup repair ended with +10.0 ps in its own
+report, on the routing stage's extracted wires and estimates for the nets
+it changed, and its hold repair after that keeps 20 ps of setup in hand.
+The ECO then routes every signal net again, and the extraction of the new
+wires gave -10.9 ps, in the flow's view and in sign-off alike. Which wires
+of the reroute moved these paths was not read. Other generation registers
+were among the routing stage's worst setup paths too (``generation[1499]``
+and ``[1467]``), so this cone is short on slack throughout.
 
 The fix is a threshold-voltage swap after that reroute: a faster flavour
 has the same footprint and pins, so no wire moves. As a trial outside the

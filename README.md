@@ -29,8 +29,9 @@ been through a clean-checkout run; the figures here do not include it.
 `SIGNOFF OPEN` (27 checks passed; IR and slack open), since every miss stands in `signoff/pending`.
 `--release` was not run on it: its bars allow nothing open. The misses are
 the static drop (3.40% and 3.42% against 3%, after three attempts) and
-setup at SS on three endpoints (-10.9 ps), which the ECO's own repair had at
-+10.0 ps before its reroute of every signal net moved the wires. Against
+setup at SS on three endpoints (-10.9 ps), which read so after the ECO's
+reroute of every signal net; its own setup repair had ended with +10.0 ps
+in its report before that. Against
 release 1.2 (commit bfd10b3, run record "Release 1.2 run"), the clock-pin
 slew closed (36.4 ps at TT, was 83.1 ps on three pins) by splitting wide
 clock leaves in the tree stage, and the port registers came within 22.2 ps
@@ -122,9 +123,10 @@ passed.
 Open (the first two listed in `signoff/pending`):
 
 * Setup at SS, -10.9 ps on three endpoints from `u_core.pick_index[1]` into
-  `u_core.u_context_state.generation[]` registers. The ECO's setup repair had
-  them at +10.0 ps; its reroute of every signal net then moved the slack
-  by about 21 ps. The flow's view and sign-off agree on -10.9 ps. The ECO
+  `u_core.u_context_state.generation[]` registers. The ECO's setup repair ended
+  with +10.0 ps in its own report before the ECO routed every signal net
+  again; the new wires gave -10.9 ps in the flow's view and in sign-off
+  alike. The ECO
   now ends with a threshold-voltage swap on the paths that still miss,
   which keeps every wire (commit 5cf643d); on this build's ECO database it
   turned 20 cells and sign-off's slack check read +0.7 ps at SS and +6.0 ps
