@@ -200,8 +200,32 @@ and ``PASS electrical 13 of 13 items passed``, with setup +0.7 ps at SS and
 hold +6.0 ps at FF (func mode); its clocks check was stopped unfinished to
 free the cores for the record run, so it gives no clock figure. The step is
 in the ECO stage from commit 5cf643d, after the last extraction, and runs
-only when a setup path misses. It has not been through a clean-checkout
-run, so the setup row stays in the pending list.
+only when a setup path misses.
+
+The ECO stage of 5cf643d was then run on this build's routed database at
+12 threads (40 minutes), outside a clean checkout. It repeated this build's
+ECO up to its new step (107 and 0 flavour swaps, 625 hold buffers, one hold
+cell given a buffer, 692 cells touched, router violations to 0 in the same
+nine passes), and the step then swapped the same number of cells:
+
+.. code-block:: text
+
+   [INFO FLW-0135] round 1: 20 cells swapped to a faster flavour
+   [INFO FLW-0135] round 2: 0 cells swapped to a faster flavour
+   stage eco
+   setup_wns_ps SS 0.7
+   hold_wns_ps FF 0.3
+   setup_violating_endpoints 0
+   hold_violating_endpoints 0
+   router_violations 0
+   open_after 0
+   routed_swaps 20
+
+``signoff run --only slack,electrical -D odb=<that database>`` read setup
++0.7 ps at SS (+114.9 at TT, +168.4 at FF) and hold +6.0 ps at FF; electrical
+passed, and slack failed only on its pending row ("nothing fails under the
+pending row chough_ctx:slack:setup/func/SS: remove the row"). It has not been through a clean-checkout run, so the
+setup row stays in the pending list.
 
 Static drop
 -----------

@@ -240,6 +240,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not changed
      - not measured
 
+   * - ECO stage of 5cf643d on release 1.3's routed database, 12 threads, then ``signoff run --only slack,electrical`` on it (run record "Release 1.3 run", "Setup")
+     - 5cf643d
+     - ECO, 20 cells swapped after the reroute
+     - +0.7 (sign-off, func SS)
+     - 0 (sign-off)
+     - +6.0 at FF (sign-off)
+     - not counted
+     - 0 in the flow
+     - 12,779 (standard cells, 92,544 of them; SLVT 4.4%)
+
 Records:
 
 * Synthesis sizing and the retired filter

@@ -38,10 +38,10 @@ release 1.2 (commit bfd10b3, run record "Release 1.2 run"), the clock-pin
 slew closed (36.4 ps at TT, was 83.1 ps on three pins) by splitting wide
 clock leaves in the tree stage, and the port registers came within 22.2 ps
 of their clocks' mean arrival at every corner (was 30.3 ps), inside the
-project's own 30 ps. A threshold-voltage swap after the ECO's reroute, run
-as a trial on this build's ECO database, gave +0.7 ps at SS in sign-off's
-slack check; it is now the ECO's last step (commit 5cf643d), not yet
-through a clean-checkout run.
+project's own 30 ps. A threshold-voltage swap after the ECO's reroute is now the
+ECO's last step (commit 5cf643d): that ECO stage, run on this build's
+routed database, gave +0.7 ps at SS in sign-off's slack check. It has not
+been through a clean-checkout run.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-10.9 ps** at func SS on 3 of 29,851 endpoints; TT +114.9 ps, FF +168.4 ps; shift +762.8 ps. Trial of the ECO's new last step on this build's database: +0.7 ps at SS | sign-off |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-10.9 ps** at func SS on 3 of 29,851 endpoints; TT +114.9 ps, FF +168.4 ps; shift +762.8 ps. The ECO stage of 5cf643d on this build's routed database: +0.7 ps at SS | sign-off |
 | Hold, every mode, SS, TT and FF | slack of 0 or more | +6.0 ps at FF; TT +14.4 ps, SS +22.7 ps | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 36.4 ps (none of 13,645 pins over) | sign-off |
 | Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 19.9 ps at SS (14.8 TT, 12.5 FF); clk_host 22.2 ps (17.5, 14.9) | sign-off |
@@ -130,8 +130,9 @@ Open (the first two listed in `signoff/pending`):
   again; the new wires gave -10.9 ps in the flow's view and in sign-off
   alike. The ECO
   now ends with a threshold-voltage swap on the paths that still miss,
-  which keeps every wire (commit 5cf643d); on this build's ECO database it
-  turned 20 cells and sign-off's slack check read +0.7 ps at SS and +6.0 ps
+  which keeps every wire (commit 5cf643d). The ECO stage of that commit,
+  run on this build's routed database, turned 20 cells after its reroute,
+  and sign-off's slack check on its output read +0.7 ps at SS and +6.0 ps
   of hold at FF. It has not been through a clean-checkout run (run record
   "Release 1.3 run", "Setup").
 * Static IR drop is 3.40% on VDD and 3.42% on VSS against 3%, after three
