@@ -112,6 +112,31 @@ proc clock_buffer {inst} {
   return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
 }
 
+# A clock net that drives registers only, from a clock buffer: the buffer and
+# a list of {iterm x y} for the register clock pins. Any other net gives an
+# empty list.
+proc register_leaf {net} {
+  if {[$net getSigType] ne "CLOCK"} {
+    return {}
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[pin_location $iterm]]
+    } else {
+      return {}
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks] || ![clock_buffer $driver]} {
+    return {}
+  }
+  return [list $driver $sinks]
+}
+
 # leaf buffers
 # The builder left some leaf buffers of gated subtrees 40 to 80 um from their
 # registers, and after routing those registers saw up to 106 ps of clock slew
@@ -122,29 +147,12 @@ proc centre_leaf_buffers {limit_um {skip_pattern ""}} {
   set dbu [$block getDbUnitsPerMicron]
   set moved 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    lassign [register_leaf $net] driver sinks
+    if {$driver eq "" || ($skip_pattern ne "" && [string match $skip_pattern [$driver getName]])} {
       continue
     }
-    set driver NULL
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        lassign [pin_location $iterm] x y
-        lappend xs $x
-        lappend ys $y
-      } else {
-        set xs {}
-        break
-      }
-    }
-    if {$driver eq "NULL" || ![llength $xs] || ![clock_buffer $driver]
-        || ($skip_pattern ne "" && [string match $skip_pattern [$driver getName]])} {
-      continue
-    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
 
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -174,24 +182,8 @@ proc split_wide_leaves {limit_um} {
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver NULL
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        lappend sinks [list $iterm {*}[pin_location $iterm]]
-      } else {
-        set sinks {}
-        break
-      }
-    }
-    if {$driver eq "NULL" || [llength $sinks] < 2 || ![clock_buffer $driver]
-        || [string match *_port_* [$driver getName]]} {
+    lassign [register_leaf $net] driver sinks
+    if {$driver eq "" || [llength $sinks] < 2 || [string match *_port_* [$driver getName]]} {
       continue
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
