@@ -311,6 +311,22 @@ What is open, and why
   in sign-off, but not yet in a clean-checkout run.
 * Static drop 3.40% and 3.42%, after the three attempts.
 
+Leaf helper
+-----------
+
+After the release run, the two leaf steps of the tree stage
+(``centre_leaf_buffers`` and ``split_wide_leaves``) were given one helper,
+``register_leaf``, in place of two copies of the loop that finds a leaf's
+clock buffer and register pins (commit ca2dca2). The tree stage with it was
+run on this build's placed database at 12 threads: FLW-0107 (57 and 5
+buffers moved) and FLW-0108 (56 leaves split) as in the release run, the
+same stage report, and a sorted dump of every instance (name, master,
+place, status) and every net (name, type, pins) equal to the release run's
+tree database. The two database files differ in bytes: the order in which
+a few port-tree buffers and nets are stored differs, which the sorted dump
+does not show. Whether that order changes between two runs of one commit,
+and so whether the router then takes other paths, was not read.
+
 Not run
 -------
 

@@ -24,8 +24,10 @@ committed after it. Commit bdd6bc2 brought the pending list up to what the
 run found and copied the views; it changes no build input. Commit 5cf643d,
 after the release run, adds a step to the ECO stage (below) that has not
 been through a clean-checkout run; the figures here do not include it.
-The commits after that change the records, the wording of the pending list
-and one comment in `flow/eco.tcl`.
+The commits after that change the records, the wording of the pending list,
+one comment in `flow/eco.tcl`, and `flow/clock_tree.tcl`, where the two leaf
+steps now share one helper; the tree stage with it gave the same database
+content on this release's placement (run record "Release 1.3 run").
 
 **The block is not signed off.** `signoff run --record` on that build ended
 `SIGNOFF OPEN` (27 checks passed; IR and slack open), since every miss stands in `signoff/pending`.
