@@ -170,8 +170,9 @@ drives 32.4 fF, and the launch clock arrives 67 ps after the capture clock
 (473.1 against 405.7 ps at SS).
 
 Before its reroute, the ECO's setup repair ended with +10.0 ps in its own
-report, on the routing stage's extracted wires and estimates for the nets
-it changed, and its hold repair after that keeps 20 ps of setup in hand.
+report, on the routing stage's extracted wires (OpenROAD warned with
+EST-0027 that it had no estimated parasitics for anything else), and its
+hold repair after that keeps 20 ps of setup in hand.
 The ECO then routes every signal net again, and the extraction of the new
 wires gave -10.9 ps, in the flow's view and in sign-off alike. Which wires
 of the reroute moved these paths was not read. Other generation registers
