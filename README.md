@@ -153,8 +153,10 @@ Open (the first two listed in `signoff/pending`):
   incremental route was tried and stopped twice on kept pins without access
   (run record "Incremental ECO route").
 * CI time sits under the aim of 20 minutes without trimming: 905 s on the
-  last landing of release 1.2, and 1,037 s and 953 s in dry runs of
-  `.ci/run` on clean clones of release 1.2's commits with no other load.
+  last landing of release 1.2; 1,037 s and 953 s in dry runs of `.ci/run`
+  on clean clones of release 1.2's commits, and 1,041 s (an ECO stage on 12
+  threads beside it) and 1,021 s on this release's commits 7864340 and
+  7f02040.
   Nothing was trimmed; the mutants (about 400 s) are the largest single step
   of the function branch.
 * The cell count is 67,491 at synthesis against the requirements' estimate
