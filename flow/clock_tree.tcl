@@ -513,7 +513,15 @@ proc port_registers {pattern} {
       lappend found {*}[register_above [$bterm getNet]]
     }
   }
-  return [lsort -unique $found]
+  # in name order: a list of object handles sorted as strings follows their
+  # memory addresses, which differ from run to run, and the order decides
+  # how registers of one row fall into leaf groups and which objects the
+  # database stores first
+  set unique {}
+  foreach inst $found {
+    dict set unique [$inst getName] $inst
+  }
+  return [lmap name [lsort -dictionary [dict keys $unique]] {dict get $unique $name}]
 }
 
 proc pin_arrival {iterm clock corner} {
