@@ -1,8 +1,8 @@
-# Hand-off views of release 1.3
+# Hand-off views of release 1.4
 
 These files are generated. `make handoff` wrote them from the final database
-of the release run, the clean-checkout `make signoff` at commit fca96a7 (run
-record "Release 1.3 run"), and they are copied here unchanged. The sign-off
+of the release run, the clean-checkout `make signoff` at commit 4c0394d (run
+record "Release 1.4 run"), and they are copied here unchanged. The sign-off
 configuration lists the LEF, the Liberty models and the two SDC files under
 `[[rebuilt]]`, so a later run fails its `rebuilt` check until they are
 copied again from its own build.
