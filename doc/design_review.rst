@@ -228,8 +228,8 @@ still leaves 93 overflows in the middle band between the second replay pair,
 the window table and the context banks (run record "First placement of the
 full netlist"), and the miss stands in ``signoff/pending``. The routing and
 ECO stages of the clean-checkout runs at 570a8a5, bee50a3 (release 1.0),
-04c24db (release 1.1), bfd10b3 (release 1.2) and fca96a7 (release 1.3) end
-with no overflow.
+04c24db (release 1.1), bfd10b3 (release 1.2), fca96a7 (release 1.3) and
+4c0394d (release 1.4) end with no overflow.
 
 For finding 9 the ``windows`` run prints the stall (42 requests issued in 200
 cycles while the window-4 destination is at the head) but checks only the

@@ -8,9 +8,9 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-These notes go with release 1.3. Figures marked with a run come from the
-release run, a clean-checkout ``make signoff`` at commit fca96a7 (run record
-"Release 1.3 run"), and those of the views from its ``make views-check``.
+These notes go with release 1.4. Figures marked with a run come from the
+release run, a clean-checkout ``make signoff`` at commit 4c0394d (run record
+"Release 1.4 run"), and those of the views from its ``make views-check``.
 The block is not signed off, and the misses that a top must allow for are
 given where they arise.
 
@@ -165,8 +165,8 @@ arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
 of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` lie
-within 19.9 ps of the mean at SS (14.8 ps at TT, 12.5 ps at FF) and those of
-``clk_host`` within 22.2 ps (17.5 and 14.9 ps), against the 50 ps that
+within 21.2 ps of the mean at SS (16.2 ps at TT, 13.1 ps at FF) and those of
+``clk_host`` within 22.7 ps (18.1 and 14.9 ps), against the 50 ps that
 sign-off allows (release run). Every input and output meets the budgets
 below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
@@ -180,20 +180,20 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 387.8 to 451.2
-     - 324.4 to 461.2
-     - 242.5 to 285.2
-     - 210.6 to 262.3
+     - 386.6 to 448.4
+     - 325.3 to 460.3
+     - 241.4 to 286.9
+     - 210.4 to 263.1
    * - TT
-     - 295.8 to 343.0
-     - 248.1 to 365.3
-     - 184.2 to 216.0
-     - 160.4 to 201.8
+     - 292.3 to 337.7
+     - 248.8 to 364.7
+     - 181.8 to 215.3
+     - 160.3 to 202.4
    * - FF
-     - 245.8 to 284.2
-     - 204.6 to 310.9
-     - 152.4 to 178.3
-     - 130.1 to 168.6
+     - 239.7 to 276.2
+     - 205.4 to 310.3
+     - 149.5 to 176.2
+     - 129.7 to 167.8
 
 Timing models
 -------------
@@ -228,18 +228,18 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.4 (``fab_rsp_dat[127]``)
-     - -2.5 (``fab_rsp_dat[131]``)
+     - +4.3 (``fab_rsp_dat[44]``)
+     - -2.4 (``fab_rsp_dat[44]``)
      - +2.1 (``host_req_hdr_ready``)
-     - +4.5 (``scan_out[6]``)
+     - +4.4 (``scan_out[6]``)
    * - TT
-     - +3.5 (``fab_rsp_dat[127]``)
-     - -2.3 (``fab_rsp_dat[131]``)
+     - +3.4 (``fab_rsp_dat[44]``)
+     - -2.3 (``fab_rsp_dat[44]``)
      - +1.5 (``host_req_hdr_ready``)
-     - +3.2 (``scan_out[5]``)
+     - +3.1 (``scan_out[5]``)
    * - FF
-     - +2.5 (``fab_rsp_dat[127]``)
-     - -1.7 (``fab_rsp_dat[131]``)
+     - +2.5 (``fab_rsp_dat[44]``)
+     - -1.7 (``fab_rsp_dat[44]``)
      - +2.2 (``host_req_hdr_ready``)
      - +1.9 (``scan_out[13]``)
 
@@ -412,7 +412,7 @@ currents), not from a separate run of ``analyze_power_grid``.
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
 specification's 3% limit is shared between the levels. The block's drop alone is
-over the whole limit in release 1.3, which stands in the pending list. The feed points
+over the whole limit in release 1.4, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit

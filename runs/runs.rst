@@ -250,6 +250,26 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow
      - 12,779 (standard cells, 92,544 of them; SLVT 4.4%)
 
+   * - tree stage of 4c0394d twice on the same placement, 12 threads (run record "Release 1.4 run", "Repeatability")
+     - 4c0394d
+     - clock tree, both runs the same database file
+     - -15.4 (flow, estimated wires)
+     - -22.6 (flow)
+     - +3.3 at FF (flow)
+     - not run
+     - not run
+     - 12,139 (standard cells, 86,127 of them)
+
+   * - ``make signoff`` on a clean clone, then ``signoff run --record`` (run record "Release 1.4 run")
+     - 4c0394d
+     - sign-off
+     - +4.1 (sign-off, func SS)
+     - 0 (sign-off)
+     - +4.5 at FF (sign-off)
+     - 0
+     - 0 in the flow and in sign-off
+     - 12,778 (standard cells, 92,536 of them; SLVT 4.3%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -273,3 +293,4 @@ Records:
 * Release 1.1 run
 * Release 1.2 run
 * Release 1.3 run
+* Release 1.4 run

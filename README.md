@@ -11,55 +11,48 @@ end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
 
-Final layout of release 1.3 (commit fca96a7), drawn by `flow/picture.tcl`
+Final layout of release 1.4 (commit 4c0394d), drawn by `flow/picture.tcl`
 with the M6 and M7 straps, the feed points (+ VDD, x VSS) and the standard
 cells shaded by top-level unit.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the build of commit fca96a7: one `make signoff` from a clean
-checkout at that commit (run record "Release 1.3 run"). Its results, the
-recorded figures (`runs/signoff.csv`) and the hand-off views (`views/`) are
-committed after it. Commit bdd6bc2 brought the pending list up to what the
-run found and copied the views; it changes no build input. Commit 5cf643d,
-after the release run, adds a step to the ECO stage (below) that has not
-been through a clean-checkout run; the figures here do not include it.
-The commits after that change the records, the wording of the pending list,
-one comment in `flow/eco.tcl`, and `flow/clock_tree.tcl`, where the two leaf
-steps now share one helper; the tree stage with it gave the same database
-content on this release's placement (run record "Release 1.3 run").
+Release 1.4 is the build of commit 4c0394d: one `make signoff` from a clean
+checkout at that commit (3 h 19 min, 12 threads; run record "Release 1.4
+run"). Its results, the recorded figures (`runs/signoff.csv`) and the
+hand-off views (`views/`) are committed after it. Commit e27a2fa removed the
+setup row from the pending list and copied the views; it changes no build
+input, and the commits after it change only the records.
 
 **The block is not signed off.** `signoff run --record` on that build ended
-`SIGNOFF OPEN` (27 checks passed; IR and slack open), since every miss stands in `signoff/pending`.
-`--release` was not run on it: its bars allow nothing open. The misses are
-the static drop (3.40% and 3.42% against 3%, after three attempts) and
-setup at SS on three endpoints (-10.9 ps), which read so after the ECO's
-reroute of every signal net; its own setup repair had ended with +10.0 ps
-in its report before that. Against
-release 1.2 (commit bfd10b3, run record "Release 1.2 run"), the clock-pin
-slew closed (36.4 ps at TT, was 83.1 ps on three pins) by splitting wide
-clock leaves in the tree stage, and the port registers came within 22.2 ps
-of their clocks' mean arrival at every corner (was 30.3 ps), inside the
-project's own 30 ps. A threshold-voltage swap after the ECO's reroute is now the
-ECO's last step (commit 5cf643d): that ECO stage, run on this build's
-routed database, gave +0.7 ps at SS in sign-off's slack check. It has not
-been through a clean-checkout run.
+`SIGNOFF OPEN` (28 checks passed; IR open), since its one miss stands in
+`signoff/pending`. `--release` was not run on it: its bars allow nothing
+open. The miss is the static drop, 3.40% and 3.42% against 3%, after the
+three attempts that the requirements allow. Against release 1.3 (commit
+fca96a7, run record "Release 1.3 run"), setup closed: +4.1 ps at SS, where
+release 1.3 had -10.9 ps on three endpoints. The ECO's new last step, a
+threshold-voltage swap after its reroute (commit 5cf643d), had nothing to
+do in this run, since the reroute left no path failing; the step has acted
+only on release 1.3's routed database. The tree stage now lists the port
+registers in name order (commit 4c0394d): before, two runs of one commit
+stored a few port-tree buffers in another order, and two runs of the tree
+stage at 4c0394d wrote the same database file.
 
 ## Targets and results
 
-Figures come from the release run at commit fca96a7 unless a row says
+Figures come from the release run at commit 4c0394d unless a row says
 otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | **-10.9 ps** at func SS on 3 of 29,851 endpoints; TT +114.9 ps, FF +168.4 ps; shift +762.8 ps. The ECO stage of 5cf643d on this build's routed database: +0.7 ps at SS | sign-off |
-| Hold, every mode, SS, TT and FF | slack of 0 or more | +6.0 ps at FF; TT +14.4 ps, SS +22.7 ps | sign-off |
-| Clock-pin slew at TT | at most 60 ps | 36.4 ps (none of 13,645 pins over) | sign-off |
-| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 19.9 ps at SS (14.8 TT, 12.5 FF); clk_host 22.2 ps (17.5, 14.9) | sign-off |
-| Slew | at most 320 ps | none over at SS, TT and FF | sign-off |
+| Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | +4.1 ps at func SS; TT +112.9 ps, FF +167.9 ps; shift +761.1 ps | sign-off |
+| Hold, every mode, SS, TT and FF | slack of 0 or more | +4.5 ps at FF; TT +15.0 ps, SS +23.2 ps | sign-off |
+| Clock-pin slew at TT | at most 60 ps | 36.8 ps (none of 13,645 pins over) | sign-off |
+| Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 21.2 ps at SS (16.2 TT, 13.1 FF); clk_host 22.7 ps (18.1, 14.9) | sign-off |
+| Slew | at most 320 ps | none over at SS, TT and FF (worst 268.4 ps at SS) | sign-off |
 | Routing | no marker | none | sign-off |
 | DRC, LVS | clean | pass (DRC on the windows that sign-off samples) | sign-off |
-| SLVT share | at most 28% of instances | 4.4% (4,058 of 92,544) | `make final-checks` |
+| SLVT share | at most 28% of instances | 4.3% (4,006 of 92,536) | `make final-checks` |
 | Outline | rectangle, 3:2 wide, at most 53,600 um2 | die 283.50 x 189.00 um (53,581.5 um2), core 277.02 x 184.68 um | `make place-checks`, sign-off goals |
 | Starting utilization | 54% | 53.7% of 51,160 um2 | floorplan stage |
 | Static IR drop, VDD and VSS | at most 3% | **3.40%** (23.8 mV) and **3.42%** (24.0 mV) at 186.7 mW | sign-off |
@@ -73,7 +66,7 @@ otherwise.
 | Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | sign-off |
 | Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | sign-off |
 | Mutants | at least 85% | 86.7% (26 of 30), control 90% | sign-off |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,544 after the ECO | sign-off |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,536 after the ECO | sign-off |
 | SRAM macros | 21 | 21 | sign-off |
 
 The method of counting the strap share, with the drop maps and the check for
@@ -86,7 +79,7 @@ floorplan stage's count for the third grid.
 `make handoff` builds the hand-off set from the final database into
 `build/final`, and `make views-check` compares it with the flat block and
 the interface (both run at the end of `make signoff`). The views of release
-1.3 that are small enough for the repository are committed in `views/`, and
+1.4 that are small enough for the repository are committed in `views/`, and
 sign-off's `rebuilt` check compares them with each new build.
 
 | View | File | Committed |
@@ -99,7 +92,7 @@ sign-off's `rebuilt` check compares them with each new build.
 | Written SDC of each mode | `chough_ctx.func.sdc`, `chough_ctx.shift.sdc` | yes |
 | Feed points with their current | `chough_ctx.feeds.csv` | yes |
 
-The models lie within 4.5 ps of the flat block at every corner
+The models lie within 4.4 ps of the flat block at every corner
 (`make views-check`, release run). The integration notes (doc/integration.rst)
 give the footprint, pins, clocks, budgets, resets, scan, supply and stack.
 
@@ -117,26 +110,17 @@ the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
 routing and the ECO with no overflow and no router violation; the hand-off
 set and its checks; the strap share of M6 and M7 and nothing above M7;
-hold at every corner and mode, slew, clock-pin slew and the port registers
-within 30 ps of their clocks' mean arrival. In sign-off, clocks,
+setup and hold at every corner and mode, slew, clock-pin slew and the port
+registers within 30 ps of their clocks' mean arrival; two runs of the tree
+stage at one commit write the same database. In sign-off, slack, clocks,
 electrical, routing, DRC, LVS, grid, macros, placement, equivalence, RTL
 match, gate-level simulation, structure, crossings, coverage, mutants, power,
 constraints, exceptions, corners, parasitics, the SDC and the rebuilt views
 passed.
 
-Open (the first two listed in `signoff/pending`):
+Open (the static drop and the congestion picture are listed in
+`signoff/pending`):
 
-* Setup at SS, -10.9 ps on three endpoints from `u_core.pick_index[1]` into
-  `u_core.u_context_state.generation[]` registers. The ECO's setup repair ended
-  with +10.0 ps in its own report before the ECO routed every signal net
-  again; the new wires gave -10.9 ps in the flow's view and in sign-off
-  alike. The ECO
-  now ends with a threshold-voltage swap on the paths that still miss,
-  which keeps every wire (commit 5cf643d). The ECO stage of that commit,
-  run on this build's routed database, turned 20 cells after its reroute,
-  and sign-off's slack check on its output read +0.7 ps at SS and +6.0 ps
-  of hold at FF. It has not been through a clean-checkout run (run record
-  "Release 1.3 run", "Setup").
 * Static IR drop is 3.40% on VDD and 3.42% on VSS against 3%, after three
   attempts: the grid built from the feed lattice (release 1.0, 4.01% and
   3.99%), gating the SRAM clocks by their enables (11.9 mW saved, 4.15% and
@@ -145,20 +129,26 @@ Open (the first two listed in `signoff/pending`):
   register files (release 1.1; run record "Grid and register files against
   the feed lattice"). Both strap shares are at the 20% limit.
 * The `clk_fab` port registers' arrival rests on the routed path of one
-  43 um hop of the east trunk (22.4 fF in release 1.2, 20.9 fF here, against
-  8.8 to 16.2 fF on its other hops): release 1.2 read 30.3 ps from the mean
-  and this release 19.9 ps on the same trunk. It passes now; a routing rule
-  for the trunk nets was not tried.
-* The ECO stage still routes every signal net again (40 minutes). An
+  43 um hop of the east trunk (22.4 fF in release 1.2, 20.9 fF in release
+  1.3 and 21.0 fF here, against 7.8 to 16.4 fF on its other hops): release
+  1.2 read 30.3 ps from the mean, release 1.3 19.9 ps and this release
+  21.2 ps on the same trunk. It passes; a routing rule for the trunk nets was
+  not tried.
+* The placement stage's ten-round global route, which CI runs for its
+  congestion picture, leaves overflows in the middle band between the
+  second replay pair, the window table and the context banks (108 in a dry
+  run of CI at 4c0394d). The routing stage's own global route of every
+  clean-checkout run ended with none. Listed as `congestion` in
+  `signoff/pending`.
+* The ECO stage still routes every signal net again (38.5 minutes in this
+  release's run). An
   incremental route was tried and stopped twice on kept pins without access
   (run record "Incremental ECO route").
-* CI time sits under the aim of 20 minutes without trimming: 905 s on the
-  last landing of release 1.2; 1,037 s and 953 s in dry runs of `.ci/run`
-  on clean clones of release 1.2's commits, and 1,041 s (an ECO stage on 12
-  threads beside it) and 1,021 s on this release's commits 7864340 and
-  7f02040.
-  Nothing was trimmed; the mutants (about 400 s) are the largest single step
-  of the function branch.
+* CI time sits under the aim of 20 minutes without trimming: 952 s on the
+  last landing (release 1.3's records); 958 s in a dry run of `.ci/run` on a
+  clean clone of 4c0394d with an empty home folder, beside the release
+  run's route. Nothing was trimmed; the mutants (about 400 s) are the
+  largest single step of the function branch.
 * The cell count is 67,491 at synthesis against the requirements' estimate
   of about 48,000. The design has 13,645 flops, and the kit's flops that
   have a scan twin give only QN, which brings 8,823 inverters at synthesis.
