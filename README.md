@@ -22,7 +22,9 @@ checkout at that commit (3 h 19 min, 12 threads; run record "Release 1.4
 run"). Its results, the recorded figures (`runs/signoff.csv`) and the
 hand-off views (`views/`) are committed after it. Commit e27a2fa removed the
 setup row from the pending list and copied the views; it changes no build
-input, and the commits after it change only the records.
+input, and the commits after it change only the records and the figures
+in the pending list's `congestion` row, a row of the project's own that
+sign-off does not judge.
 
 **The block is not signed off.** `signoff run --record` on that build ended
 `SIGNOFF OPEN` (28 checks passed; IR open), since its one miss stands in
