@@ -58,8 +58,20 @@ ca2dca2 the content changed, with the same stage report: one register on
 a group boundary, ``u_core.beat_data[105]_reg``, moved from
 ``clk_fab_port_leaf_8`` to ``clk_fab_port_leaf_9``, and 497 of the stage's
 hold buffers were named and placed otherwise (sorted dumps of the two
-databases). Whether the routed stages repeat as well was
-not run: it would take a second route of three hours.
+databases).
+
+After the release run, the ECO stage of 4c0394d was run a second time on
+the release run's routed database at 12 threads (38 minutes, beside a dry
+run of CI). Its log gave the same repairs and router passes (64 and 0
+flavour swaps, 619 hold buffers, 652 cells changed, 44,408 to 0
+violations in the same nine passes), and its stage report, path reports,
+DRC and antenna reports were equal to the release run's. Both SPEF files
+of the stage differed only in their ``*DATE`` line. The unsorted dump of
+every instance and net was the same; the two database files differ only
+near their end, where the database stores the path of the extraction rules
+file, which was another folder in the two runs. Whether the routing stage
+(global and detailed route, about 1 hour 40 minutes) repeats exactly was
+not run.
 
 Stages
 ------
@@ -276,7 +288,8 @@ What closed
 * Setup at every corner and mode: +4.1 ps at SS (was -10.9 ps on three
   endpoints). The ECO's new last step did not act in this run (see Setup).
 * Repeatability of the tree stage: two runs of one commit now write the
-  same database file.
+  same database file. Two runs of the ECO stage on the same routed
+  database gave the same repairs, wires (same SPEF) and reports.
 
 What is open, and why
 ---------------------
@@ -288,7 +301,7 @@ Not run
 -------
 
 ``--release`` was not run on this build, since the record run shows the
-drop open and the release bars allow nothing open. Whether the routing and
-ECO stages repeat exactly was not run (a second route of three hours). The
+drop open and the release bars allow nothing open. Whether the routing
+stage repeats exactly was not run (see Repeatability). The
 figures rest on the typical-only SRAM models for the macros' timing and
 power.

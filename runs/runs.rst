@@ -270,6 +270,16 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow and in sign-off
      - 12,778 (standard cells, 92,536 of them; SLVT 4.3%)
 
+   * - ECO stage of 4c0394d a second time on release 1.4's routed database, 12 threads (run record "Release 1.4 run", "Repeatability")
+     - 4c0394d
+     - ECO, the same repairs, reports and SPEF as the release run's
+     - +4.1 (flow, SS)
+     - 0 (flow)
+     - +1.2 at FF (flow)
+     - not counted
+     - 0 in the flow
+     - 12,778 (standard cells, 92,536 of them)
+
 Records:
 
 * Synthesis sizing and the retired filter

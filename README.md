@@ -38,7 +38,9 @@ do in this run, since the reroute left no path failing; the step has acted
 only on release 1.3's routed database. The tree stage now lists the port
 registers in name order (commit 4c0394d): before, two runs of one commit
 stored a few port-tree buffers in another order, and two runs of the tree
-stage at 4c0394d wrote the same database file.
+stage at 4c0394d wrote the same database file. A second run of the ECO stage
+on the release run's routed database gave the same repairs, wires and
+reports; whether the routing stage repeats was not run.
 
 ## Targets and results
 
