@@ -18,9 +18,10 @@ module ctx_context_state (
   input  logic [8:0]      retire_index,
   input  logic            mark,
   input  logic [8:0]      mark_index,
-  input  logic            pick,
   input  logic [8:0]      pick_index,
   output logic [3:0]      pick_generation,
+  input  logic            send,
+  input  logic [8:0]      send_index,
 
   output logic [511:0]    pending_bits
 );
@@ -33,7 +34,7 @@ module ctx_context_state (
   logic [511:0]      allocate_hit;
   logic [511:0]      retire_hit;
   logic [511:0]      mark_hit;
-  logic [511:0]      pick_hit;
+  logic [511:0]      send_hit;
 
   // An allocation is recorded a cycle late, which is safe because no
   // response to it can reach stage 1 before its request has left. The new
@@ -53,11 +54,12 @@ module ctx_context_state (
   assign allocate_hit = {511'd0, allocated} << allocated_index;
   assign retire_hit = {511'd0, retire} << retire_index;
   assign mark_hit = {511'd0, mark} << mark_index;
-  assign pick_hit = {511'd0, pick} << pick_index;
+  assign send_hit = {511'd0, send} << send_index;
 
-  // Allocation only takes free indices, and the retry engine never picks an
-  // index that is in the matcher's pipeline, so no two of these ever hit
-  // one index in the same cycle.
+  // Allocation only takes free indices, and the retry engine never sends a
+  // replay for an index that is in the matcher's pipeline, so no two of
+  // these ever hit one index in the same cycle. A marked context stays
+  // marked until its replay is sent.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid_bits <= '0;
@@ -66,7 +68,7 @@ module ctx_context_state (
     end else begin
       valid_bits <= (valid_bits | allocate_hit) & ~retire_hit;
       orphan_bits <= (orphan_bits | (valid_bits & {512{host_down}})) & ~allocate_hit & ~retire_hit;
-      pending_bits <= (pending_bits | mark_hit) & ~pick_hit & ~retire_hit & ~allocate_hit;
+      pending_bits <= (pending_bits | mark_hit) & ~send_hit & ~retire_hit & ~allocate_hit;
     end
   end
 
@@ -76,7 +78,7 @@ module ctx_context_state (
       generation <= '0;
     end else begin
       for (int index = 0; index < 512; index++) begin
-        if (allocate_hit[index] | pick_hit[index]) begin
+        if (allocate_hit[index] | send_hit[index]) begin
           generation[index] <= generation[index] + 4'd1;
         end
       end

@@ -101,10 +101,11 @@ module ctx_core
   logic [255:0]                  beat_data;
 
   // retry
-  logic              pick;
   logic [8:0]        pick_index;
   logic [3:0]        pick_generation;
-  logic [3:0]        pick_generation_next;
+  logic              send;
+  logic [8:0]        send_index;
+  logic [3:0]        send_generation;
   logic [511:0]      pending_bits;
   logic              context_request;
   logic              context_write;
@@ -214,9 +215,10 @@ module ctx_core
     .retire_index      (decision_index),
     .mark              (decision_mark),
     .mark_index        (decision_index),
-    .pick              (pick),
     .pick_index        (pick_index),
     .pick_generation   (pick_generation),
+    .send              (send),
+    .send_index        (send_index),
     .pending_bits      (pending_bits)
   );
 
@@ -329,13 +331,13 @@ module ctx_core
     if (fab_reset) begin
       clear <= '0;
     end else begin
-      clear <= {pick, allocate};
+      clear <= {send, allocate};
     end
   end
 
   always_ff @(posedge clk_fab) begin
     clear_tag[0] <= {allocate_generation, allocate_index};
-    clear_tag[1] <= {pick_generation_next, pick_index};
+    clear_tag[1] <= {send_generation, send_index};
   end
 
   ctx_acknowledge u_acknowledge (
@@ -361,10 +363,11 @@ module ctx_core
     .busy_index           (busy_index),
     .entering             (lookup_valid),
     .entering_index       (lookup_index),
-    .pick                 (pick),
     .pick_index           (pick_index),
     .pick_generation      (pick_generation),
-    .pick_generation_next (pick_generation_next),
+    .send                 (send),
+    .send_index           (send_index),
+    .send_generation      (send_generation),
     .context_request      (context_request),
     .context_write        (context_write),
     .context_index        (context_index),
