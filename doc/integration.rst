@@ -297,7 +297,9 @@ driver and a 10 fF load. The resets are asynchronous inputs and are
 synchronized inside the block. Their path to the first synchronizer stage is
 bounded to one period with the clock latency left out, so their 500 ps
 outside delay counts from the clock edge at the source and not from the mean
-register arrival.
+register arrival. ``scan_en`` is held at 0 by the functional SDC and at 1 by
+the shift SDC, so no path from it is timed in either mode, and its 500 ps and
+5,000 ps budgets constrain nothing.
 
 Resets and power-up
 -------------------
@@ -370,10 +372,13 @@ have only an inverted output, so a chain may invert between its ends.
 A shift needs 932 pulses on ``clk_host`` and 842 on ``clk_fab`` to pass a
 pattern through. The shift mode is timed with ``chough_ctx.shift.sdc``: both
 clocks at 10 ns, ``scan_en`` held at 1, both resets held high, and half the
-period outside the block on every port. Note that OpenSTA passes no clock
-edge through a clock gate whose test enable is held at 1, so in plain
-OpenSTA the registers behind the gates are left untimed in this mode (about
-11,600 endpoints). The sign-off command times them.
+period outside the block on every port. In plain OpenSTA the registers
+behind the clock gates are left untimed in this mode (about 11,600
+endpoints). The kit's Liberty gives the falling arc of ``ICGx1_ASAP7_75t_R``
+from CLK to GCLK the condition ``(ENA) + (!ENA * SE)``, and with SE held at 1
+that condition disables the gate's default arc, so no rising edge passes. A
+copy of the Liberty without that condition, as the sign-off command reads,
+times them.
 
 Power
 -----

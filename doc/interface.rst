@@ -379,7 +379,8 @@ Host channels
 -------------
 
 A transfer happens on a rising ``clk_host`` edge where valid and ready are both
-high. Valid, once high, stays high with its data unchanged until the transfer.
+high. Valid, once high, stays high with its data unchanged until the transfer,
+or until ``host_fabric_up`` falls or a reset is asserted.
 The header and data channels are independent. The beats of writes follow the
 order of the write headers, two beats to a write, and a beat may be sent
 before, with or after its header. Reads, configure headers and reserved
@@ -404,13 +405,16 @@ write beat only while it holds a data credit. A write uses one header credit
 and two data credits, and its two beats go in the cycle of its header and the
 next, or later in that order. Beats on ``fab_req_dat`` follow the order of the
 write headers. The block's request credit counters reset to zero and count up
-to 64. The link layer fills them after its reset with one pulse a credit and
-never holds back more than 64 of each kind.
+to 64. After its reset the link layer lends 1 to 64 header credits and 2 to
+64 data credits, one pulse a credit, and never holds back more than 64 of each
+kind.
 
 After its own reset, the window-table initialization and the emptying of the
 response FIFOs, the block advertises 62 response header credits and 64 response data credits, at one pulse a cycle
 on each output. Two more header entries are kept back for the block's own error
-completions. A DATA response uses one header credit and two data credits. Its
+completions. A DATA response uses one header credit and two data credits. The
+link sends a DATA header only while it holds two data credits, which the header
+takes, so at most 32 DATA responses wait for their beats. Its
 beats follow the order of the DATA headers on ``fab_rsp_dat``, beat 0 in the
 cycle of its header or later, and beat 1 after beat 0. A response header credit
 is returned when the host takes a fabric response's header from the block or
@@ -486,7 +490,9 @@ already marked is dropped. A replay sends the request again with a new
 generation, the original sequence number, the replay bit set and, for a
 write, the original beats, and increments the context's retry count. Replays
 do not need window space. When a new request and a replay are both ready they
-are sent in turn. The order in which marked contexts are replayed is free.
+are sent in turn. The order in which marked contexts are replayed is free,
+but a marked context is replayed within one round of the contexts marked with
+it once credits allow.
 
 Every other response is dropped. A dropped DATA response's beats are discarded
 as they arrive, and its credits are returned. The reserved status is always
@@ -548,16 +554,20 @@ Resets
 
 ``rst_fab_n`` and ``rst_host_n`` are asserted asynchronously and released
 asynchronously. Inside the block each is synchronized to its own clock and acts
-as a synchronous reset. Both clocks must run during a reset. Each reset must be
+as a synchronous reset. Both clocks must run continuously, during a reset and
+outside it. Each reset must be
 held for at least 16 cycles of ``clk_fab`` and 16 cycles of ``clk_host``. At
 power-up both must be asserted together for that long.
 
 From at most 4 ``clk_host`` cycles after either reset is asserted, and until
 the two-clock FIFOs have been emptied on both sides, ``host_req_hdr_ready``, ``host_req_dat_ready``,
 ``host_rsp_hdr_valid``, ``host_rsp_dat_valid`` and ``host_fabric_up`` are low,
-and no transfer is accepted at any port. ``fab_req_hdr_valid`` and
-``fab_req_dat_valid`` are low while the fabric side is in reset, and the fabric
-inputs are ignored.
+and no transfer is accepted at a host port. Before the fourth cycle they can
+still rise, when the block was reopening from an earlier reset.
+``fab_req_hdr_valid`` and ``fab_req_dat_valid`` are low while the fabric side
+is in reset, and the fabric inputs are ignored. The fabric side leaves reset at
+most 3 ``clk_fab`` cycles after ``rst_fab_n`` rises, and counts credit pulses
+from the third rising edge of ``clk_fab`` after it.
 
 A reset of ``clk_fab`` alone clears every context, the free list, the
 generations, the retired filter and the credit counters, and writes the window
@@ -574,8 +584,9 @@ both beats, in any order) when ``host_fabric_up`` falls abandons that write and
 sends no more of it.
 
 A reset of ``clk_host`` alone empties the ingress and response FIFOs. None of
-the ingress entries has a context, but a request taken from the ingress FIFO
-before the fabric side sees the reset is still issued and becomes orphaned. Every allocated context is marked orphaned.
+the ingress entries has a context. A request issued before the fabric side
+sees the reset becomes orphaned, and one that it has read but not issued is
+dropped. Every allocated context is marked orphaned.
 The fabric side goes on, replays and retires orphaned contexts as usual, and
 drops their responses with their credits. The host side reopens at most 80
 ``clk_host`` cycles after the reset ends.

@@ -176,6 +176,14 @@ What the models leave out
   retry engine and the allocator never occur.
 * The link never delivers a response after its destination's sequence number
   has come round again (see the decisions below).
+* Both Murphi models compare the retry count with the limit when the retry
+  engine takes a marked context, and fail the context there. The block compares
+  it when the NAK is decided, with the limit in the window table at that time,
+  and the error takes the NAK's response header entry (Interface chapter,
+  Responses). The reference model decides a failure at the NAK as the block
+  does, but writes its error into a reserved header entry, so a failure waits
+  while both reserved entries are in use and the issue path holds new requests
+  meanwhile.
 
 Decisions
 ---------
@@ -196,29 +204,25 @@ property to hold, and the change that breaks it is listed under Results.
 3. Three decisions are compared, as the Interface chapter states. With two, a
    duplicate captured three cycles behind its original reads the tables before
    the original's retirement and is delivered a second time.
-4. The retry engine clears the replay-pending bit of a context in the cycle in
-   which it hands the failure to the retirement stage. Otherwise it takes the
-   context again in the following cycle and acts on a context that the
-   retirement stage has just freed.
-5. The retry count is compared with the limit when the retry engine takes the
-   context, with the limit read from the next table's copy B. A configure
-   header applied between the NAK and that read applies to that NAK.
-6. The retry limit is at most one less than the number of generations (15), so
+4. The pipeline model's retry engine clears the replay-pending bit of a
+   context in the cycle in which it hands a failure at the retry limit to the
+   retirement stage. Otherwise it takes the context again in the following
+   cycle and acts on a context that the retirement stage has just freed.
+5. The retry limit is at most one less than the number of generations (15), so
    that a context never wraps its own generation while it is outstanding.
-7. The acknowledge table is read at the decision edge and written at the
+6. The acknowledge table is read at the decision edge and written at the
    retirement edge, with a one-deep bypass from the write at the read edge. The
    next table is read when a request enters the issue stage and written when it
    issues, with a one-deep bypass as well.
-8. The orphan bit is read in the retirement stage, in the cycle in which the
+7. The orphan bit is read in the retirement stage, in the cycle in which the
    response FIFO is written. The issue stage allocates nothing in the cycle in
    which the fabric side first sees a host reset, so that no context is
    allocated for a request of the reset host without being orphaned. The
    pipeline model has no host reset, so neither rule is checked by a model.
-9. The reference model completes a window-zero write with an error only after
+8. The reference model completes a window-zero write with an error only after
    both of its beats are in the ingress FIFO, so that the beats are discarded in
-   order. A failure at the retry limit waits while both reserved header entries
-   are in use, and the issue path holds new requests meanwhile.
-10. A request is issued only when a context index is free.
+   order.
+9. A request is issued only when a context index is free.
 
 Results
 -------

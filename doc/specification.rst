@@ -216,6 +216,9 @@ credits reserve room behind it.
      - index released, filter entry written, sequence acknowledged
 
 The conditions for delivery are listed in the Interface chapter (Responses).
+A NAK that meets them while the context's retry count is at or above its
+destination's limit retires the context with an error instead of marking it.
+An orphaned context retires without any response to the host.
 A retirement becomes visible to stage 1 at the fourth edge after the
 original's capture. A duplicate captured one, two or three cycles behind its
 original therefore reads the state from before the retirement, and stage 3
@@ -240,13 +243,20 @@ Retry engine
 ~~~~~~~~~~~~
 
 A NAK that meets the delivery conditions sets the context's replay-pending
-bit. The engine picks pending contexts from a rotating pointer, reads the
-context bank and, for a write, both replay beats, then increments the retry
-count (written back to the bank) and the generation. The rebuilt request goes
-to egress with its original sequence number and the replay bit set. A stale
-response to an earlier send then fails the generation check. When the retry
-count is at or above the destination's limit, the context retires with an
-error instead. An orphaned context retires without any response to the host.
+bit. The engine picks pending contexts from a rotating pointer over the 32
+groups of 16 indices and a rotating pointer within each group, and both move
+past the context picked. It reads the context bank and, for a write, both
+replay beats, and writes the incremented retry count back to the bank. The
+rebuilt request then goes to egress with its original sequence number and the
+replay bit set. The context keeps its pending bit and its generation until
+egress grants the replay, and the generation is incremented then, so a
+response to an earlier send that reaches stage 1 after the grant fails the
+generation check.
+The grant is held while a response to the context is in the matcher, because
+stage 1 has read the old generation. An ACK or DATA decided before the grant
+retires the context and cancels the replay, and also the write-back of the
+retry count when it is still due, because the index can be allocated again at
+once.
 
 Response return
 ~~~~~~~~~~~~~~~
@@ -362,6 +372,11 @@ about 900 flops (estimate). Everything else is on ``clk_fab``.
      - clk_fab
      - clk_host
      - ``ctx_sync``
+   * - ingress readers' discard flags (``hdr_discard``, ``dat_discard``),
+       which block writes and hold the host side closed
+     - clk_fab
+     - clk_host
+     - ``ctx_sync``, each bit used alone
    * - FIFO entries
      - write clock
      - read clock
