@@ -184,6 +184,13 @@ module chough_ctx_tb;
   longint timed_nak;
   int timed_replays;
 
+  // wait from each mark to its replay
+  longint marked_at[CONTEXTS];
+  longint replay_wait[CONTEXTS];
+  int replay_bound;
+  longint replay_wait_max;
+  bit answer_marked;
+
   // link model
   int req_hdr_avail;
   int req_dat_avail;
@@ -278,6 +285,7 @@ module chough_ctx_tb;
     if (decision_seen) begin
       $display("FIGURE decision_cycles %0d", decision_max);
     end
+    $display("longest wait from a NAK to its replay: %0d cycles", replay_wait_max);
     $display("requests accepted %0d, answered %0d, lost to resets %0d; fabric sends %0d new, %0d replays (%0d timed); responses delivered %0d, dropped %0d, retry-limit errors %0d",
              accepted_count, answered_count, lost_count, new_requests, replays, timed_replays, delivered, dropped, nak_errors);
     if (error_count == 0) begin
@@ -315,6 +323,10 @@ module chough_ctx_tb;
     fabric_beats.delete();
     retired_tags.delete();
     timed_index = -1;
+    for (int index = 0; index < CONTEXTS; index++) begin
+      marked_at[index] = 0;
+      replay_wait[index] = 0;
+    end
     index_of.delete();
     live_contexts = 0;
     responses.delete();
@@ -421,6 +433,9 @@ module chough_ctx_tb;
     dropped = 0;
     nak_errors = 0;
     timed_replays = 0;
+    replay_bound = REPLAY_BOUND_CYCLES;
+    replay_wait_max = 0;
+    answer_marked = 0;
     orphan_issues = 0;
     for (int dest = 0; dest < DESTINATIONS; dest++) begin
       dest_latency[dest] = 0;
@@ -1093,6 +1108,16 @@ module chough_ctx_tb;
       fail($sformatf("replay of index %0d (serial %0d) changed its request: sequence %0d/%0d destination %0d/%0d opcode %0d/%0d",
                      index, entry.serial, seq, entry.seq, dest, entry.dest, opcode, entry.opcode));
     end
+    if (entry.marked) begin
+      replay_wait[index] = fab_cycle - marked_at[index];
+      if (replay_wait[index] > replay_wait_max) begin
+        replay_wait_max = replay_wait[index];
+      end
+      if (replay_wait[index] > replay_bound) begin
+        fail($sformatf("replay of index %0d (serial %0d) waited %0d cycles from its NAK, over the bound of %0d",
+                       index, entry.serial, replay_wait[index], replay_bound));
+      end
+    end
     contexts[index].gen = gen;
     contexts[index].marked = 0;
     contexts[index].retries = entry.retries + 1;
@@ -1246,8 +1271,9 @@ module chough_ctx_tb;
       return 0;
     end
 
-    // with every request credit spent and none coming back, the replay cannot have been sent
-    if ((item.status == FAB_ACK || item.status == FAB_DATA) && entry.marked && !replay_blocked()) begin
+    // with every request credit spent and none coming back, the replay cannot have been sent,
+    // and a test that times the answer ahead of the replay itself sets answer_marked
+    if ((item.status == FAB_ACK || item.status == FAB_DATA) && entry.marked && !replay_blocked() && !answer_marked) begin
       return 1;
     end
     if (item.status == FAB_NAK && !entry.marked && (pending_per_dest[entry.dest] > 0 || uncertain[entry.dest])) begin
@@ -1289,6 +1315,7 @@ module chough_ctx_tb;
         end
       end else begin
         contexts[item.index].marked = 1;
+        marked_at[item.index] = cycle;
         outcome = "marks for replay";
         time_replay(int'(item.index), cycle);
       end

@@ -28,6 +28,9 @@ package ctx_tb_pkg;
   localparam int REPLAY_READ_CYCLES = 15;
   localparam int REPLAY_WRITE_CYCLES = 17;
 
+  // longest wait from a NAK to its replay while credits flow, one round of every context at 16 cycles a replay
+  localparam int REPLAY_BOUND_CYCLES = CONTEXTS * 16;
+
   typedef struct packed {
     bit [31:0]  serial;
     bit [1:0]   opcode;

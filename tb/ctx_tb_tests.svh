@@ -198,6 +198,10 @@ task automatic test_replay();
   rsp_hdr_stall = 20;
   rsp_dat_stall = 20;
   drain("replays in traffic", 8000);
+
+  quiet_policy();
+  feed_config_pct = 0;
+  replay_races();
 endtask
 
 task automatic test_duplicates();
@@ -508,6 +512,9 @@ task automatic test_generations();
   end
   rsp_hdr_stall = 10;
   drain("release of 511 contexts", 8000);
+
+  quiet_policy();
+  replay_rounds();
 endtask
 
 // a window of 32 goes out and the 33rd request waits; the 32 are then answered one a cycle
@@ -1327,11 +1334,199 @@ task automatic test_random();
   measure_decision();
 endtask
 
+task automatic wait_delivery(int serial, string what);
+  for (int cycles = 0; cycles < 300 && !answered_set.exists(serial); cycles++) begin
+    @(posedge clk_fab);
+  end
+  if (!answered_set.exists(serial)) begin
+    fatal($sformatf("%s: serial %0d (index %0d) got no response", what, serial, index_of[serial]));
+  end
+endtask
+
+// an ACK or DATA that meets a marked context before its replay is sent retires it, and the replay never leaves
+task automatic replay_races();
+  int held[$];
+  int raced[$];
+  int spacings[6] = '{41, 4, 8, 9, 16, 120};
+  int first;
+  int serial;
+  response_t stale;
+
+  // no request header credit, so the replay cannot leave and the DATA is delivered at any spacing
+  credit_hold = 1;
+  for (int count = 0; count < REQ_CREDITS; count++) begin
+    serial = send(OP_READ, 100 + count % 4);
+    plan_hold[serial] = 1;
+    held.push_back(serial);
+  end
+  wait_sends(held[REQ_CREDITS - 1], 1);
+  fab_wait(20);
+  if (req_hdr_avail != 0) begin
+    fail($sformatf("with %0d requests out and no credit returned the block should hold no header credit, the link counts %0d", REQ_CREDITS, req_hdr_avail));
+  end
+  first = 0;
+  foreach (held[position]) begin
+    if (index_of[held[position]] == 0) begin
+      first = position;
+    end
+  end
+  raced.push_back(held[first]);
+  foreach (held[position]) begin
+    if (position != first && raced.size() < 6) begin
+      raced.push_back(held[position]);
+    end
+  end
+  foreach (raced[position]) begin
+    respond(raced[position], FAB_NAK, 2);
+    respond(raced[position], FAB_DATA, 2 + spacings[position], 1);
+    wait_delivery(raced[position], $sformatf("DATA %0d cycles after the NAK with no request header credit", spacings[position]));
+    fab_wait(10);
+  end
+  credit_hold = 0;
+  foreach (held[position]) begin
+    if (!answered_set.exists(held[position])) begin
+      plan_hold[held[position]] = 0;
+      respond(held[position], FAB_DATA, 2 + position);
+    end
+  end
+  drain("answers to marked contexts with no request credit");
+  foreach (raced[position]) begin
+    if (sends_of[raced[position]] != 1) begin
+      fail($sformatf("serial %0d, answered %0d cycles after its NAK while no credit was held, went out %0d times",
+                     raced[position], spacings[position], sends_of[raced[position]]));
+    end
+  end
+
+  // credits held: an answer two cycles ahead of the replay's fixed time is captured before the replay
+  // is granted, so it still retires the context; one a cycle later meets the grant and is not checked
+  answer_marked = 1;
+  for (int opcode = OP_READ; opcode <= OP_WRITE; opcode++) begin
+    for (int spacing = 4; spacing <= (opcode == OP_READ ? REPLAY_READ_CYCLES : REPLAY_WRITE_CYCLES) - 2; spacing++) begin
+      serial = send(opcode[1:0], 104 + spacing % 4);
+      plan_hold[serial] = 1;
+      wait_sends(serial, 1);
+      fab_wait(20);
+      respond(serial, FAB_NAK, 2);
+      respond(serial, opcode == OP_READ ? FAB_DATA : FAB_ACK, 2 + spacing);
+      wait_delivery(serial, $sformatf("%s answered %0d cycles after its NAK with credits held", opcode_name(opcode[1:0]), spacing));
+      fab_wait(30);
+      if (sends_of[serial] != 1) begin
+        fail($sformatf("%s serial %0d, answered %0d cycles after its NAK, went out %0d times",
+                       opcode_name(opcode[1:0]), serial, spacing, sends_of[serial]));
+      end
+    end
+  end
+  answer_marked = 0;
+
+  // once the replay is sent, an answer to the old generation is dropped and the replay's own answer delivered
+  for (int opcode = OP_READ; opcode <= OP_WRITE; opcode++) begin
+    for (int distance = 1; distance <= 3; distance++) begin
+      serial = send(opcode[1:0], 108);
+      plan_hold[serial] = 1;
+      wait_sends(serial, 1);
+      stale = current_tag(serial);
+      stale.status = opcode == OP_READ ? FAB_DATA : FAB_ACK;
+      respond(serial, FAB_NAK, 2);
+      wait_sends(serial, 2);
+      inject(stale, distance);
+      respond(serial, stale.status, distance + 1);
+      wait_answer(serial);
+      if (sends_of[serial] != 2) begin
+        fail($sformatf("%s serial %0d, NAKed once, went out %0d times", opcode_name(opcode[1:0]), serial, sends_of[serial]));
+      end
+    end
+  end
+  drain("answers around a replay");
+endtask
+
+// lower indices of a group of 16 that are marked again at once must not hold back its top index
+task automatic replay_rounds();
+  int groups[3] = '{22, 0, 31};
+  int held[$];
+  int lower[$];
+  int top;
+  int serial;
+  for (int dest = 0; dest < 16; dest++) begin
+    void'(send_config(dest, 32, 15));
+  end
+  for (int count = 0; count < CONTEXTS; count++) begin
+    serial = send(2'($urandom_range(1)), count / 32);
+    plan_hold[serial] = 1;
+    held.push_back(serial);
+  end
+  wait_sends(held[CONTEXTS - 1], 1, 3000);
+  fab_wait(40);
+
+  // every replay of the lower 15 is NAKed in the cycle after it appears
+  latency_min = 1;
+  latency_max = 1;
+  reorder = 0;
+  foreach (groups[round]) begin
+    lower.delete();
+    top = -1;
+    foreach (held[position]) begin
+      if (index_of[held[position]] / 16 == groups[round] && contexts[index_of[held[position]]].live) begin
+        if (index_of[held[position]] % 16 == 15) begin
+          top = held[position];
+        end else begin
+          lower.push_back(held[position]);
+        end
+      end
+    end
+    if (top < 0 || lower.size() != 15) begin
+      fatal($sformatf("group %0d of indices is not fully allocated", groups[round]));
+    end
+
+    // one round of the 16 marked contexts, each within a write's replay time: 16 x 17 = 272 cycles
+    replay_bound = 16 * REPLAY_WRITE_CYCLES;
+    foreach (lower[position]) begin
+      plan_hold[lower[position]] = 0;
+      plan_naks[lower[position]] = 15;
+      respond(lower[position], FAB_NAK, 2 + position);
+    end
+    respond(top, FAB_NAK, 2 + lower.size());
+    wait_sends(top, 2, 2000);
+    $display("index %0d replayed %0d cycles after its NAK, while the rest of its group was NAKed again at each replay",
+             index_of[top], replay_wait[index_of[top]]);
+    respond(top, contexts[index_of[top]].opcode == OP_READ ? FAB_DATA : FAB_ACK, 2);
+    foreach (lower[position]) begin
+      wait_answer(lower[position], 6000);
+    end
+    replay_bound = REPLAY_BOUND_CYCLES;
+  end
+  latency_min = 8;
+  latency_max = 30;
+  reorder = 1;
+
+  foreach (held[position]) begin
+    if (live.exists(held[position]) && sends_of[held[position]] == 1) begin
+      plan_hold[held[position]] = 0;
+      respond(held[position], contexts[index_of[held[position]]].opcode == OP_READ ? FAB_DATA : FAB_ACK, 2 + position);
+    end
+  end
+  drain("groups marked again and again", 8000);
+endtask
+
+task automatic test_replay_race();
+  power_up();
+  measure_decision();
+  quiet_policy();
+  replay_races();
+endtask
+
+task automatic test_replay_rounds();
+  power_up();
+  measure_decision();
+  quiet_policy();
+  replay_rounds();
+endtask
+
 // one process a test keeps each compiled coroutine small
 initial begin
   wait (started);
   case (test_name)
-    "workload", "replay", "duplicates", "generations", "windows", "credits", "resets", "reset_start", "reset_sweep", "orphans", "random": ;
+    "workload", "replay", "duplicates", "generations", "windows", "credits", "resets", "reset_start", "reset_sweep", "orphans", "random",
+    "replay_race", "replay_rounds": ;
     default: fatal($sformatf("unknown test %s", test_name));
   endcase
 end
@@ -1420,6 +1615,22 @@ initial begin
   wait (started);
   if (test_name == "random") begin
     test_random();
+    -> stop_requested;
+  end
+end
+
+initial begin
+  wait (started);
+  if (test_name == "replay_race") begin
+    test_replay_race();
+    -> stop_requested;
+  end
+end
+
+initial begin
+  wait (started);
+  if (test_name == "replay_rounds") begin
+    test_replay_rounds();
     -> stop_requested;
   end
 end
