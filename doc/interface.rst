@@ -531,7 +531,11 @@ Outcomes where requests meet
      - Dropped, because the generation has changed.
    * - An ACK or DATA for a context marked for replay whose replay has not
        been sent
-     - Delivered. The context retires and the replay is not sent.
+     - Delivered. The context retires and the replay is not sent. A replay
+       counts as sent from the cycle before its header is valid on
+       ``fab_req_hdr``, because a response valid on ``fab_rsp_hdr`` in that
+       cycle is registered only at its end. Such a response is one to the
+       earlier send.
    * - A NAK and a configure header that lowers the retry limit
      - The limit in the window table when the NAK is decided applies.
    * - An index reused while its earlier response is still in flight
