@@ -191,6 +191,12 @@ module chough_ctx_tb;
   longint replay_wait_max;
   bit answer_marked;
 
+  // answers to marked contexts, decided once the next cycle shows whether the replay left
+  response_t held_answers[$];
+  longint held_cycles[$];
+  bit held_home[$];
+  longint answer_at[CONTEXTS];
+
   // link model
   int req_hdr_avail;
   int req_dat_avail;
@@ -326,7 +332,11 @@ module chough_ctx_tb;
     for (int index = 0; index < CONTEXTS; index++) begin
       marked_at[index] = 0;
       replay_wait[index] = 0;
+      answer_at[index] = -1;
     end
+    held_answers.delete();
+    held_cycles.delete();
+    held_home.delete();
     index_of.delete();
     live_contexts = 0;
     responses.delete();
@@ -1282,6 +1292,20 @@ module chough_ctx_tb;
     return 0;
   endfunction
 
+  // A replay counts as sent from the cycle before its header appears, so an
+  // ACK or DATA for a marked context whose replay can leave is decided only
+  // after the bench has seen the request header of the next cycle.
+  function automatic bit decide_late(response_t item, longint cycle);
+    return (item.status == FAB_ACK || item.status == FAB_DATA) && tag_matches(item, cycle)
+           && contexts[item.index].marked && !replay_blocked();
+  endfunction
+
+  function automatic void decide_held();
+    while (held_cycles.size() > 0 && held_cycles[0] < fab_cycle) begin
+      decide(held_answers.pop_front(), held_cycles.pop_front(), held_home.pop_front());
+    end
+  endfunction
+
   function automatic void decide(response_t item, longint cycle, bit all_home);
     context_t entry = contexts[item.index];
     bit match = tag_matches(item, cycle);
@@ -1405,7 +1429,15 @@ module chough_ctx_tb;
         link_beats.push_back({next + item.beat_delay, item.beat0});
         link_beats.push_back({next + item.beat_delay, item.beat1});
       end
-      decide(item, next, all_home);
+      if (decide_late(item, next)) begin
+        held_answers.push_back(item);
+        held_cycles.push_back(next);
+        held_home.push_back(all_home);
+        answer_at[item.index] = next;
+        timed_index = -1;
+      end else begin
+        decide(item, next, all_home);
+      end
       last_response_time = $realtime;
       fab_rsp_hdr_valid <= 1'b1;
       fab_rsp_hdr <= fabric_response(item) | {{34{ignored_junk}} & {$urandom, $urandom}, 30'd0};
@@ -1480,6 +1512,7 @@ module chough_ctx_tb;
     if (fab_req_hdr_valid) begin
       fabric_request(fab_req_hdr);
     end
+    decide_held();
     if (fab_req_dat_valid) begin
       fabric_beat(fab_req_dat);
       if (measure_fab_from >= 0 && fab_cycle > measure_fab_from && fab_cycle <= measure_fab_to) begin

@@ -1398,7 +1398,7 @@ task automatic replay_races();
   end
 
   // credits held: an answer two cycles ahead of the replay's fixed time is captured before the replay
-  // is granted, so it still retires the context; one a cycle later meets the grant and is not checked
+  // is granted, so it still retires the context
   answer_marked = 1;
   for (int opcode = OP_READ; opcode <= OP_WRITE; opcode++) begin
     for (int spacing = 4; spacing <= (opcode == OP_READ ? REPLAY_READ_CYCLES : REPLAY_WRITE_CYCLES) - 2; spacing++) begin
@@ -1413,6 +1413,56 @@ task automatic replay_races();
       if (sends_of[serial] != 1) begin
         fail($sformatf("%s serial %0d, answered %0d cycles after its NAK, went out %0d times",
                        opcode_name(opcode[1:0]), serial, spacing, sends_of[serial]));
+      end
+    end
+  end
+
+  // An answer in the cycle before the replay appears is one to the earlier
+  // send, so it is dropped and the replay's own answer is delivered. The
+  // answer is placed from a replay of the same opcode measured just before.
+  for (int opcode = OP_READ; opcode <= OP_WRITE; opcode++) begin
+    int lead;
+    int index;
+    serial = send(opcode[1:0], 108);
+    plan_hold[serial] = 1;
+    wait_sends(serial, 1);
+    fab_wait(20);
+    respond(serial, FAB_NAK, 2);
+    wait_sends(serial, 2);
+    lead = int'(replay_wait[index_of[serial]]);
+    respond(serial, opcode == OP_READ ? FAB_DATA : FAB_ACK, 2);
+    wait_answer(serial);
+    fab_wait(30);
+
+    for (int status = FAB_ACK; status <= FAB_DATA; status++) begin
+      string answer = status == FAB_ACK ? "ACK" : "DATA";
+      string what;
+      serial = send(opcode[1:0], 108 + status);
+      plan_hold[serial] = 1;
+      wait_sends(serial, 1);
+      fab_wait(20);
+      index = index_of[serial];
+      what = $sformatf("%s serial %0d (index %0d) with %s in the cycle before its replay", opcode_name(opcode[1:0]), serial, index, answer);
+      answer_at[index] = -1;
+      respond(serial, FAB_NAK, 2);
+      respond(serial, status[1:0], 1 + lead);
+      wait_sends(serial, 2);
+      fab_wait(40);
+      if (answer_at[index] < 0) begin
+        fail($sformatf("%s: the answer did not meet the context while it was marked", what));
+      end else if (answer_at[index] != marked_at[index] + replay_wait[index] - 1) begin
+        fail($sformatf("%s: the answer was on fab_rsp_hdr %0d cycles after the NAK and the replay %0d, expected one cycle apart",
+                       what, answer_at[index] - marked_at[index], replay_wait[index]));
+      end
+      if (answered_set.exists(serial)) begin
+        fail($sformatf("%s: the answer to the earlier send was delivered to the host", what));
+      end
+      wait_credits_home(what);
+      respond(serial, status[1:0], 2);
+      wait_answer(serial);
+      fab_wait(10);
+      if (sends_of[serial] != 2) begin
+        fail($sformatf("%s: went out %0d times, expected 2", what, sends_of[serial]));
       end
     end
   end
