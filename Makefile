@@ -50,7 +50,7 @@ ci-function:
 # checks come after sign-off, because the feed-point currents are taken from
 # its IR analysis.
 SIGNOFF_JOBS ?= 8
-OWN_CHECKS := four-state place-checks scan-shift scan-shift-case final-checks final-checks-case
+OWN_CHECKS := four-state place-checks scan-shift scan-shift-case final-checks final-checks-case clock-slew clock-slew-case
 HANDOFF_CHECKS := handoff views-check views-check-case
 
 signoff:

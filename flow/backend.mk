@@ -125,6 +125,41 @@ final-checks-case: $(FINAL_DIR)/chough_ctx.gds
 	  echo "FAIL final-checks-case: a shape on M8 passed"; exit 1; \
 	else echo "PASS final-checks-case: the check fails on a shape on M8"; fi
 
+# clock-path slew at every tree pin, each corner in each mode, on the final layout
+CLOCK_SLEW_DIR := $(BUILD)/clock_slew
+CLOCK_SLEW_RUNS := $(foreach mode,$(MODE_NAMES),$(foreach corner,$(CORNER_NAMES),$(mode)_$(corner)))
+clock_slew_run = MODE=$(1) CORNER=$(2) DB=$(FINAL_DIR)/chough_ctx.odb PARASITICS=$(FINAL_DIR)/chough_ctx_$(2).spef \
+  $(OPENROAD) -threads 1 flow/checks/clock_slew.tcl > $(CLOCK_SLEW_DIR)/$(3).log 2>&1
+
+.PHONY: clock-slew clock-slew-case
+clock-slew: $(FINAL_DIR)/chough_ctx.gds views
+	@rm -rf $(CLOCK_SLEW_DIR) && mkdir -p $(CLOCK_SLEW_DIR)
+	@for run in $(CLOCK_SLEW_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  ( $(call clock_slew_run,$$mode,$$corner,$$run); echo $$? > $(CLOCK_SLEW_DIR)/$$run.rc ) & \
+	done; wait
+	@status=0; for run in $(CLOCK_SLEW_RUNS); do \
+	  verdict=$$(grep -E '^(PASS|FAIL) clock_slew' $(CLOCK_SLEW_DIR)/$$run.log | tail -1); \
+	  echo "$${verdict:-FAIL clock_slew $$run: no verdict in $(CLOCK_SLEW_DIR)/$$run.log}"; \
+	  grep -E '^(over|no slew):' $(CLOCK_SLEW_DIR)/$$run.log | head -5; \
+	  case "$$verdict" in PASS*) [ "$$(cat $(CLOCK_SLEW_DIR)/$$run.rc)" = 0 ] || status=1 ;; *) status=1 ;; esac; \
+	done; \
+	for mode in $(MODE_NAMES); do \
+	  grep -q '^set_max_transition .*-clock_path' $(FINAL_DIR)/chough_ctx.$$mode.sdc \
+	    && echo "PASS clock_slew $$mode: the written SDC carries the clock-path limit" \
+	    || { echo "FAIL clock_slew $$mode: the written SDC carries no clock-path limit"; status=1; }; \
+	done; exit $$status
+
+# a clock-path limit of 10 ps on top of the functional SDC must fail at SS
+clock-slew-case: $(FINAL_DIR)/chough_ctx.gds views
+	@mkdir -p $(CLOCK_SLEW_DIR)
+	@if EXTRA_SDC=tests/cases/tight_clock_slew.sdc $(call clock_slew_run,func,SS,case); then \
+	  echo "FAIL clock-slew-case: a 10 ps clock-path limit passed"; exit 1; \
+	elif grep -q '^FAIL clock_slew func SS: .* limit 10.0 ps, [1-9][0-9]* over' $(CLOCK_SLEW_DIR)/case.log; then \
+	  grep -E '^FAIL clock_slew' $(CLOCK_SLEW_DIR)/case.log; \
+	  echo "PASS clock-slew-case: the check fails on a 10 ps clock-path limit"; \
+	else echo "FAIL clock-slew-case: the check failed, but not on pins over the limit"; tail -5 $(CLOCK_SLEW_DIR)/case.log; exit 1; fi
+
 # static drop split by layer and via level, for the nets of a sign-off run
 # IR_RECORD holds the drop scripts that sign-off ran, and IR_ODB can name
 # another database than the one they read. A placed database lacks the clock

@@ -1,6 +1,9 @@
 # clock quality
+# The clock-path slew limit is half the 320 ps data limit of the kit's
+# libraries, at every corner.
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition -clock_path 160 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

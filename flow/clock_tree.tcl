@@ -663,6 +663,31 @@ proc new_clock_buffer {name master x y} {
   return $buffer
 }
 
+# The tree's root buffer sits at the centre of its registers, up to 116 um
+# from the clock pin, and the port's BUFx4 model then left 159 ps of slew at
+# the root's input at SS. A buffer beside each clock pin drives that wire.
+proc pin_clock_buffers {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  foreach port $::clock_ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set pin [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$pin yMin] + [$pin yMax]) / 2))}]
+    set loads [$net getITerms]
+    set buffer [new_clock_buffer ${port}_pin_buffer $master $x $y]
+    set out [[$buffer findITerm Y] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+  }
+  utl::info FLW 109 "clock pin buffers placed at [join $::clock_ports {, }]"
+}
+
 proc buffer_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

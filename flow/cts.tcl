@@ -46,6 +46,7 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 centre_leaf_buffers 10
+pin_clock_buffers BUFx24_ASAP7_75t_L
 detailed_placement
 
 attach_macro_clocks $macro_clocks BUFx4f_ASAP7_75t_L
