@@ -240,8 +240,10 @@ module ctx_retry
           end else begin
             beats_needed <= beats_needed & ~beat_done;
           end
-          if ((!write_back || cancelled) && beats_needed == 2'b00) begin
-            state <= cancelled ? IDLE : SEND;
+          if (cancelled && beats_needed == 2'b00) begin
+            state <= IDLE;
+          end else if (!write_back && beats_needed == 2'b00) begin
+            state <= SEND;
           end
         end
         SEND: begin
