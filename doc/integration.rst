@@ -169,7 +169,8 @@ within 21.2 ps of the mean at SS (16.2 ps at TT, 13.1 ps at FF) and those of
 ``clk_host`` within 22.7 ps (18.1 and 14.9 ps), against the 50 ps that
 sign-off allows (release run). Every input and output meets the budgets
 below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
-each clock.
+each clock. Each clock pin drives one ``BUFx24_ASAP7_75t_L`` beside it, and
+the hand-off SDCs limit the slew on clock paths to 160 ps at every corner.
 
 .. list-table:: Clock arrival in ps, early to late (views of the release run)
    :header-rows: 1
@@ -304,7 +305,7 @@ the shift SDC, so no path from it is timed in either mode, and its 500 ps and
 Resets and power-up
 -------------------
 
-Both clocks must run whenever either reset is asserted. Each reset must be
+Both clocks must run continuously, during a reset and outside it. Each reset must be
 held for at least 16 cycles of ``clk_fab`` and 16 cycles of ``clk_host``. At
 power-up both resets are asserted together for that long, and they may then
 be released in either order. The host sends nothing until ``host_fabric_up``

@@ -919,8 +919,11 @@ the registers with the SRAM clock pins disconnected, and the SRAM clock pins
 are then joined to the register tree, so that the macros are clocked with
 their flops and not ahead of them. The port registers of each interface are
 balanced within 30 ps of their clock's mean arrival. Clock wires are estimated
-with M5's resistance. The functional SDC limits the slew on clock paths, and
-the tree is built to meet that limit at the slow corner.
+with M5's resistance. The functional SDC limits the slew on clock paths to
+160 ps, half the 320 ps data limit of the kit's libraries, and the tree is
+built to meet that limit at the slow corner. A ``BUFx24`` beside each clock
+pin drives the wire to the tree's root, which sits at the centre of its
+registers.
 
 Yosys inserts ``ICGx1_ASAP7_75t_R`` clock gates on wide enabled registers
 (port output registers, the beat delay and the pipeline registers with an
