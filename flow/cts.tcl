@@ -26,7 +26,7 @@ set_dont_use $other_flavours
 
 set macro_clocks [detach_macro_clocks $macro_masters]
 split_clock_gates 40 8
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 
 # clock trees
 
@@ -47,7 +47,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 centre_leaf_buffers 10
 pin_clock_buffers BUFx24_ASAP7_75t_L
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 
 attach_macro_clocks $macro_clocks BUFx4f_ASAP7_75t_L
 estimate_parasitics -placement
@@ -83,10 +83,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 
 # the gate copies load their enable nets
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 repair_design
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -102,7 +102,7 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0 -max_buffer_percent 40 -verbose
 set_dont_use $dont_use_cells
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -263,7 +263,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

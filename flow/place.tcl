@@ -131,13 +131,15 @@ scan_enable_tree
 estimate_parasitics -placement
 repair_design
 
-detailed_placement
+# A buffer that repair_design puts on a long net over the 84 um macro rows can
+# lie more than 100 rows from a free site, as in the routing stage.
+detailed_placement -max_displacement {1000 400}
 
 # setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_design
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 
 global_connect
