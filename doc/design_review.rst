@@ -6,7 +6,9 @@ case, its severity, the change made to the specification or the reason for
 none, and the test or run that covers it. Testbench runs are named by their plusarg
 (``+test=NAME``). Findings 1 to 11 come from the first review and 12 to 17
 from the second. Findings 18 and 19 were found later by the protocol models
-and the testbench, after the RTL was written, and were fixed in it.
+and the testbench, after the RTL was written, and were fixed in it. Findings
+20 to 22 were found after release 1.4 and fixed in the RTL, the constraints
+and the flow.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +221,43 @@ and the testbench, after the RTL was written, and were fixed in it.
      - The acknowledge stage merges into the advanced entry.
      - ``windows`` (a full window answered in 32 consecutive cycles, then a
        full window again)
+   * - 20
+     - The retry engine changed the generation and cleared the mark when it
+       picked a context, several cycles before egress granted the replay,
+       and could then wait for a request header credit without bound. An ACK
+       or DATA for the NAKed send failed the generation check from the pick
+       on and was dropped, and the replay was sent later, although the
+       Interface chapter delivers such a response and cancels the replay.
+     - high
+     - The context keeps its mark and generation until the grant, which is
+       held while a response to the context is in the matcher. A retirement
+       before the grant cancels the replay and the write-back of the retry
+       count.
+     - ``replay`` (DATA 4 to 120 cycles after a NAK with no request header
+       credit, ACK or DATA up to two cycles before the replay with credits
+       held, and in the cycle before it)
+   * - 21
+     - The engine took the group of 16 from a rotating pointer but the bit
+       within it from a lowest-one search, so a marked context waited as
+       long as lower indices of its group were marked again. Index 367 was
+       replayed 1,577 cycles after its NAK, and with new requests on the
+       freed indices not at all in 40,000 cycles, while it held its
+       destination's oldest sequence number.
+     - high
+     - Each group keeps a rotating bit pointer, and both pointers move past
+       the context picked, so a marked context is replayed within one round
+       of the contexts marked with it.
+     - ``generations`` (groups 22, 0 and 31 NAKed again at every replay,
+       every replay within 272 cycles), every run (no replay later than
+       8,192 cycles after its NAK)
+   * - 22
+     - The specification limits the slew on clock paths, but the SDC set no
+       such limit, so clock slew was held only to the 320 ps data limit.
+     - medium
+     - The SDC limits clock paths to 160 ps at every corner, a buffer beside
+       each clock pin drives the wire to the tree's root, and a check of the
+       project's own reads every tree pin on the final layout.
+     - ``make clock-slew`` and ``make clock-slew-case``
 
 Open points
 -----------
