@@ -12,7 +12,10 @@ These notes go with release 1.4. Figures marked with a run come from the
 release run, a clean-checkout ``make signoff`` at commit 4c0394d (run record
 "Release 1.4 run"), and those of the views from its ``make views-check``.
 The block is not signed off, and the misses that a top must allow for are
-given where they arise.
+given where they arise. The RTL after release 1.4 mends two faults of the
+retry engine (Design review, findings 20 and 21) and has not been laid out,
+so the views of release 1.4 still drop an ACK or DATA that arrives for a
+marked context after the engine has picked it and before its replay leaves.
 
 Footprint and pins
 ------------------
@@ -169,8 +172,7 @@ within 21.2 ps of the mean at SS (16.2 ps at TT, 13.1 ps at FF) and those of
 ``clk_host`` within 22.7 ps (18.1 and 14.9 ps), against the 50 ps that
 sign-off allows (release run). Every input and output meets the budgets
 below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
-each clock. Each clock pin drives one ``BUFx24_ASAP7_75t_L`` beside it, and
-the hand-off SDCs limit the slew on clock paths to 160 ps at every corner.
+each clock.
 
 .. list-table:: Clock arrival in ps, early to late (views of the release run)
    :header-rows: 1
