@@ -280,6 +280,36 @@ that measure them, and the sign-off figures from ``signoff run``.
      - 0 in the flow
      - 12,778 (standard cells, 92,536 of them)
 
+   * - ``make signoff`` on a clean clone of 8d3ed82 (run record "Release 1.5 attempt")
+     - 8d3ed82
+     - placement, stopped on DPL-0036
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+
+   * - tree stage of cf6c772's flow on release 1.4's placed database, 12 threads (run record "Release 1.5 attempt", "Clock-path slew at the tree stage")
+     - cf6c772
+     - clock tree
+     - +19.1 (flow, estimated wires)
+     - 0.0 (flow)
+     - +3.9 at FF (flow)
+     - not run
+     - not run
+     - 12,100 (standard cells, 85,559 of them)
+
+   * - ``make signoff`` on a clean clone of d18826e, stopped in the routing stage's hold repair (run record "Release 1.5 attempt")
+     - d18826e
+     - global route and its repairs
+     - -150.3 (flow, global route, after setup repair)
+     - -45,542 (flow)
+     - -155.9 at FF (flow, during hold repair)
+     - 0 after 27 extra rounds
+     - not run
+     - 12,165 at the clock tree (standard cells, 86,261 of them)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -304,3 +334,4 @@ Records:
 * Release 1.2 run
 * Release 1.3 run
 * Release 1.4 run
+* Release 1.5 attempt

@@ -1,0 +1,193 @@
+Release 1.5 attempt
+===================
+
+Run: ``make signoff BACKEND_THREADS=12 PLACE_THREADS=12`` on a clean clone,
+with an empty home folder, twice. The first start, at commit 8d3ed82, stopped
+in the placement stage. The second, at commit d18826e, was stopped in the
+routing stage's hold repair after its global route, 2 hours 11 minutes in,
+because the clock tree's skew under the global route could not be repaired
+(below). No layout of the RTL after release 1.4 exists, no sign-off ran on
+it, and the views, figures and README targets remain those of release 1.4
+(commit 4c0394d, run record "Release 1.4 run").
+
+What changed against release 1.4
+--------------------------------
+
+* RTL, 2fc3e4f and 8d3ed82: the retry engine keeps a context marked, with its
+  generation, until egress grants its replay, holds the grant while a
+  response to the context is in the matcher, and cancels the replay and its
+  write-back when the context retires first. Each group of 16 indices keeps
+  a rotating bit pointer, and both pointers move at a pick (Design review,
+  findings 20 and 21).
+* Testbench, c786d8a and d7ef68d: the ``replay`` and ``generations`` runs
+  check both faults, and every run bounds the wait of a replay at 8,192
+  cycles.
+* Constraints and flow, cf6c772: a 160 ps clock-path slew limit in the SDC, a
+  ``BUFx24`` beside each clock pin, and ``make clock-slew`` with its failing
+  case in ``make signoff`` (finding 22).
+* Flow, d18826e: legalization in the placement, tree and ECO stages may move
+  a cell as far as in the routing stage (``-max_displacement {1000 400}``, in
+  microns, which the log prints as 18,518 sites and 1,481 rows; the commit
+  message's "sites and rows" is wrong).
+
+Tests against the RTL before the change
+---------------------------------------
+
+The new checks were built against the RTL of 434c0c6 (release 1.4's RTL) and
+against 2fc3e4f. On 434c0c6 the ``replay`` run fails with, among others:
+
+.. code-block:: text
+
+   ERROR ... DATA 41 cycles after the NAK with no request header credit: serial 896 (index 0) got no response
+
+and, with that part skipped, ``read answered 8 cycles after its NAK with
+credits held: serial 5 (index 64) got no response``. The ``generations`` run
+fails with ``replay of index 354 (serial 4706) waited 286 cycles from its NAK,
+over the bound of 272`` and eleven more, up to 1,514 cycles; alone, the
+group test reports index 367 after 1,720 cycles. On 2fc3e4f and later every
+run passes: index 367 is replayed 121 cycles after its NAK, index 15 after
+26 and index 511 after 113. A scratch copy of the RTL whose generation
+changes one cycle after the grant fails the boundary check (``read serial
+983 (index 0) with ACK in the cycle before its replay: the answer to the
+earlier send was delivered to the host``); the bench of 7530797, before
+that check, passes on it.
+
+``signoff run --only lock,design,bench,coverage,mutants -j 3`` on 8d3ed82
+passed: bench 16 of 16, lines 99.5% (799 of 803), branches 99.4% (354 of
+356), mutants 26 of 30 and 18 of 20, with the survivors of release 1.4.
+
+Clock-path slew at the tree stage
+---------------------------------
+
+The tree stage of cf6c772's flow was run on release 1.4's placed database
+(12 threads) and read with ``flow/checks/clock_slew.tcl`` on the
+placement estimate. Before the clock-pin buffers the worst pin was the
+root's input, driven over 116 um by the port's ``BUFx4`` model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - SS
+     - TT
+     - FF
+   * - release 1.4's flow
+     - 158.9 ps, ``clkbuf_0_clk_host/A``
+     - 127.0 ps, ``clkbuf_0_clk_host/A``
+     - 130.9 ps, ``clkbuf_3_6_0__062707_/A``
+   * - with the clock-pin buffers
+     - 128.5 ps, ``clkbuf_3_6_0__062707_/A``
+     - 126.9 ps, same pin
+     - 130.9 ps, same pin
+
+Both modes read the same slews; 18,141 tree pins, 13,681 of them register
+and macro clock pins. The worst pin hangs on the first net below clock gate
+9, a ``BUFx24`` whose nine loads spread over 128 um. The check has not run
+on a final layout.
+
+First start (8d3ed82)
+---------------------
+
+Synthesis gave 68,507 cells (67,491 in release 1.4), the floorplan the same
+die at 54.0% starting utilization. The placement stage stopped on DPL-0036:
+one buffer that ``repair_design`` put on a long net (``wire22484``) found no
+free site within the default 500 sites and 100 rows. Commit d18826e allows
+the routing stage's range in the earlier stages.
+
+Second start (d18826e)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan
+     - 2.5 min
+     - 68,507 cells; die 283.50 x 189.00 um, 54.0%
+   * - placement
+     - 10.0 min
+     - setup +19.0 ps at SS after repair (placement estimate); 2,625
+       endpoints failed before repair (1,023 for release 1.4)
+   * - clock tree
+     - 17.5 min
+     - setup -15.2 ps at SS (25 endpoints, -142.9 ps), hold +3.9 ps at FF
+       with the flow's estimates; 7,749 hold buffers; SLVT 6.0% (3.8% in
+       release 1.4's tree stage)
+   * - global route
+     - 19.5 min
+     - no overflow after 27 extra rounds
+   * - repairs on the global route
+     - stopped after about 80 min
+     - setup from -188.3 to -150.3 ps at SS, 169 endpoints left, all
+       ``fab_req_*`` registers; hold at -155.9 ps from the first round of its
+       repair to the last read (2,620 rounds, 1,175 hold buffers), stuck on
+       ``u_core.u_retired_filter.entry_tag[358]_reg/SI``
+
+The routing stage's log, as stopped:
+
+.. code-block:: text
+
+       final |       0 |    1269 |       77 |     29 |   136 |    +0.1% | -150.300 |   -45542.1 |    -2907.8 |    169 | fab_req_dat\[29\]_reg/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 4131 endpoints with hold violations.
+        2620 |     144 |    1175 |            0 |    +0.8% | -155.860 |   -7312.750 | u_core.u_retired_filter.entry_tag[...]
+
+Release 1.4's routing stage read -8.0 ps of setup and -12.5 ps of hold after
+the same repairs, with 68 hold buffers.
+
+Cause
+-----
+
+The global route detours clock nets in this placement. The tree stage's
+database was routed again with the routing stage's settings (3 threads, no
+repair) and timed on the global route's parasitics. The worst hold path
+runs from ``u_core.u_issue.second_index[5]_reg`` to a replay-store write
+register's scan input (-201.8 ps at FF). On its capture side
+``clknet_leaf_7_clk_fab`` reads 51.0 fF, where the placement estimate gives
+12.0 fF for a leaf buffer and two loads 35 um apart at y = 159 um, and the
+two stages on it take 134.7 and 149.0 ps at FF. The same route of two other
+tree-stage databases separates the RTL from the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree-stage database
+     - Extra routing rounds
+     - Setup at SS
+     - Hold at FF
+   * - release 1.4's RTL and flow (4c0394d)
+     - 12
+     - -200.6 ps
+     - -89.1 ps
+   * - release 1.4's placement, flow of cf6c772
+     - 12
+     - -427.9 ps
+     - -86.9 ps
+   * - d18826e (this run)
+     - 27
+     - -357.2 ps
+     - -201.8 ps
+
+All three are read before any repair, so setup is far from what the routing
+stage reaches. Hold, which the clock's skew sets, is as bad as release 1.4's
+with the new flow on the old placement, and more than twice as bad with the
+new RTL's placement, whose global route needed 27 extra rounds against 12
+and 32.2% of the tracks against 31.3%. The placement stage's ten-round
+route (CI's picture) left 149 overflows at d18826e, against 108 at 4c0394d,
+in the middle band and east of the upper macros.
+
+Why the new RTL's placement is more congested, and why the route gives clock
+nets detours rather than signal nets, was not read. The worse setup of the
+new flow on the old placement (-427.9 against -200.6 ps before repair) was
+not read either; its worst path was not reported, because the script
+stopped on a pin name of the old tree before writing its path reports.
+
+Not run
+-------
+
+Detailed routing, the ECO, the final views, every own check on a final
+layout (the clock-slew check among them) and sign-off of the RTL after
+release 1.4. A fix of the detours needs a route of a tree-stage database to
+judge it, then a full run, which did not fit in the time left.

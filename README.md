@@ -5,8 +5,8 @@ port of a CXL memory-pooling controller. It gives each host request a context
 index and a generation, issues it to the fabric with a per-destination
 sequence number, keeps it for replay until it is acknowledged, and matches
 the fabric's responses before they return to the host. The block is one flat
-level of 67,491 standard cells at synthesis (the requirements estimate about
-48,000) and 21 SRAM macros, built for ASAP7 at 1.0 GHz with a seven-layer back
+level of 68,507 standard cells at synthesis of the current RTL (67,491 in
+release 1.4; the requirements estimate about 48,000) and 21 SRAM macros, built for ASAP7 at 1.0 GHz with a seven-layer back
 end (M1 to M7).
 
 ![Layout of chough_ctx](runs/layout.png)
@@ -14,6 +14,38 @@ end (M1 to M7).
 Final layout of release 1.4 (commit 4c0394d), drawn by `flow/picture.tcl`
 with the M6 and M7 straps, the feed points (+ VDD, x VSS) and the standard
 cells shaded by top-level unit.
+
+## State after release 1.4
+
+Release 1.4 (below) is the last build that was laid out and signed off, and
+every figure in this README, in `views/` and in `runs/signoff.csv` comes
+from it unless a line says otherwise. The commits after it change the
+design, and **no layout of the current design exists**:
+
+* The retry engine (commits 2fc3e4f and 8d3ed82) keeps a context marked, with
+  its generation, until egress grants its replay, so that an ACK or DATA
+  that comes first is delivered and cancels the replay, and it takes the
+  context within a group of 16 from a rotating pointer, so that a marked
+  context is replayed within one round (Design review, findings 20 and 21).
+  The testbench checks both (c786d8a, d7ef68d); the checks fail on release
+  1.4's RTL and pass on the current one. The function checks of sign-off
+  pass on 8d3ed82 (bench 16 of 16, lines 99.5%, branches 99.4%, mutants 26
+  of 30 and 18 of 20).
+* The SDC limits clock-path slew to 160 ps, a buffer beside each clock pin
+  drives the wire to the tree's root, and `make signoff` runs
+  `make clock-slew` and its failing case (cf6c772, finding 22). On release
+  1.4's placement the tree stage then reads 128.5 ps at SS, 126.9 ps at TT
+  and 130.9 ps at FF (placement estimate); the check has not run on a
+  final layout.
+* Legalization in the placement, tree and ECO stages may move a cell as far
+  as in the routing stage (d18826e), after a first run stopped on DPL-0036.
+
+A clean-checkout `make signoff` of d18826e was stopped in the routing
+stage: after its global route, setup stayed at -150.3 ps on the `fab_req_*`
+registers and hold at -155.9 ps, which 1,175 hold buffers did not move. The
+global route detours clock nets in the new RTL's placement, which took 27
+extra routing rounds against 12 for release 1.4 (run record "Release 1.5
+attempt"). The fix, a new run and sign-off are still to be done.
 
 ## Release 1.4
 
@@ -44,14 +76,15 @@ reports; whether the routing stage repeats was not run.
 
 ## Targets and results
 
-Figures come from the release run at commit 4c0394d unless a row says
-otherwise.
+Figures come from the release run at commit 4c0394d, the RTL and flow of
+that commit, unless a row says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Setup, every mode, SS, TT and FF with 5% OCV | slack of 0 or more | +4.1 ps at func SS; TT +112.9 ps, FF +167.9 ps; shift +761.1 ps | sign-off |
 | Hold, every mode, SS, TT and FF | slack of 0 or more | +4.5 ps at FF; TT +15.0 ps, SS +23.2 ps | sign-off |
 | Clock-pin slew at TT | at most 60 ps | 36.8 ps (none of 13,645 pins over) | sign-off |
+| Clock-path slew at every tree pin, each corner and mode (SDC after release 1.4) | at most 160 ps | **not measured on a final layout**; 130.9 ps worst (FF) on release 1.4's placement with the current tree stage, placement estimate | `make clock-slew` |
 | Port registers against the mean clock arrival | within 50 ps in sign-off, 30 ps as the project's own target | clk_fab 21.2 ps at SS (16.2 TT, 13.1 FF); clk_host 22.7 ps (18.1, 14.9) | sign-off |
 | Slew | at most 320 ps | none over at SS, TT and FF (worst 268.4 ps at SS) | sign-off |
 | Routing | no marker | none | sign-off |
@@ -70,7 +103,7 @@ otherwise.
 | Request throughput | 256 Gb/s | 256 (`bench_req_gbps`) | sign-off |
 | Response throughput | 256 Gb/s | 256 (`bench_rsp_gbps`) | sign-off |
 | Mutants | at least 85% | 86.7% (26 of 30), control 90% | sign-off |
-| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,536 after the ECO | sign-off |
+| Standard cells | about 48,000 | 67,491 at synthesis with `RETIRED_ENTRIES` = 32, 41% over the estimate; 92,536 after the ECO (current RTL: 68,507 at synthesis, 43% over) | sign-off |
 | SRAM macros | 21 | 21 | sign-off |
 
 The method of counting the strap share, with the drop maps and the check for
@@ -102,13 +135,16 @@ give the footprint, pins, clocks, budgets, resets, scan, supply and stack.
 
 ## Status
 
-The RTL is frozen at commit aefd891. Later RTL changes need a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit aefd891 and changed after release 1.4, at
+2fc3e4f and 8d3ed82, for two retry-engine faults that failing testbench
+checks show. Later RTL changes need a reason from a report, a review or a
+failing test.
 
-Closed: the specification, interface and review table; the RTL at full size;
-the testbench (12 runs, all passing, 256 Gb/s each way, decision in 3
-cycles) with line and branch coverage of 99.5% and 99.4% and 26 of 30
-mutants caught (18 of 20 in control logic); the protocol models
+Closed, for release 1.4 unless marked: the specification, interface and
+review table; the RTL at full size; the testbench (12 runs, all passing,
+256 Gb/s each way, decision in 3 cycles; on the current RTL too, with line
+and branch coverage of 99.5% and 99.4% and 26 of 30 mutants caught, 18 of
+20 in control logic); the protocol models
 (`make model`) and the reference model's tests; the four-state reset check;
 the scan shift simulation; the flow from the seven-layer kit through
 synthesis, floorplan, power grid, placement, scan stitching, clock trees,
@@ -124,6 +160,15 @@ passed.
 
 Open (the static drop and the congestion picture are listed in
 `signoff/pending`):
+
+* The current design (the retry-engine mends, the clock-path limit and the
+  clock-pin buffers) has not been laid out or signed off. Its one run was
+  stopped in the routing stage with setup at -150.3 ps and hold at
+  -155.9 ps after the global route's repairs, because the global route
+  detours clock nets in its placement (run record "Release 1.5 attempt").
+  The clock-slew check therefore has not run on a final layout, and
+  `views/` and `runs/signoff.csv` are release 1.4's, of the earlier RTL, so
+  sign-off's `rebuilt` check would fail on a build of the current commit.
 
 * Static IR drop is 3.40% on VDD and 3.42% on VSS against 3%, after three
   attempts: the grid built from the feed lattice (release 1.0, 4.01% and
@@ -141,7 +186,7 @@ Open (the static drop and the congestion picture are listed in
 * The placement stage's ten-round global route, which CI runs for its
   congestion picture, leaves overflows in the middle band between the
   second replay pair, the window table and the context banks (108 in a dry
-  run of CI at 4c0394d). The routing stage's own global route of every
+  run of CI at 4c0394d, 149 in one at d18826e). The routing stage's own global route of every
   clean-checkout run ended with none. Listed as `congestion` in
   `signoff/pending`.
 * The ECO stage still routes every signal net again (38.5 minutes in this
@@ -151,10 +196,12 @@ Open (the static drop and the congestion picture are listed in
 * CI time sits under the aim of 20 minutes without trimming: 952 s on the
   last landing (release 1.3's records); 958 s in a dry run of `.ci/run` on a
   clean clone of 4c0394d with an empty home folder, beside the release
-  run's route. Nothing was trimmed; the mutants (about 400 s) are the
-  largest single step of the function branch.
-* The cell count is 67,491 at synthesis against the requirements' estimate
-  of about 48,000. The design has 13,645 flops, and the kit's flops that
+  run's route; 1,358 s in a dry run at d18826e beside the routing stage of
+  a full run at 12 threads, which left three cores for it. Nothing was
+  trimmed; the mutants (about 400 s) are the largest single step of the
+  function branch.
+* The cell count is 67,491 at synthesis in release 1.4 and 68,507 for the
+  current RTL, against the requirements' estimate of about 48,000. The design has 13,645 flops, and the kit's flops that
   have a scan twin give only QN, which brings 8,823 inverters at synthesis.
   The locked ceiling is 135,000.
 * The retired filter never changes an outcome: allocation and replay remove a
@@ -190,6 +237,8 @@ from it at build time.
 | `route` | global and detailed routing |
 | `final` | final database, GDS and reports (the default target) |
 | `final-checks` | SLVT share and geometry above M7 on the final layout |
+| `clock-slew` | clock-path slew at every tree pin, each corner and mode, on the final layout, and the limit in the written SDCs |
+| `clock-slew-case` | the clock-slew check with a 10 ps limit added, which must fail |
 | `scan-shift` | scan shift simulation of the final netlist through every chain |
 | `views` | late and early Liberty models and SPEF at SS, TT and FF, and the written SDC of each mode |
 | `handoff` | the hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC and the feed-point currents |
