@@ -170,6 +170,15 @@ tree-stage databases separates the RTL from the flow:
      - -357.2 ps
      - -201.8 ps
 
+The guide of ``clknet_leaf_7_clk_fab`` in that route spans y = 78.7 to
+159.6 um, although its three pins lie at y = 158.6 to 159.4 um: the leaf
+buffer and a repair buffer at x = 161 um, just west of the replay-store
+macro ``u_core.u_replay_store.g_macro[3]`` (x = 163.0 to 196.2 um, y = 101.5
+to 185.5 um, obstructions on M1 to M4), and ``delaybuf_4_clk_fab`` at
+x = 197.5 um, just east of it. The route goes round the macro's south end,
+with 90 guide boxes on M4 and 42 on M5, rather than over it on M6, the
+next horizontal layer above the obstructions.
+
 All three are read before any repair, so setup is far from what the routing
 stage reaches. Hold, which the clock's skew sets, is as bad as release 1.4's
 with the new flow on the old placement, and more than twice as bad with the
@@ -178,8 +187,10 @@ and 32.2% of the tracks against 31.3%. The placement stage's ten-round
 route (CI's picture) left 149 overflows at d18826e, against 108 at 4c0394d,
 in the middle band and east of the upper macros.
 
-Why the new RTL's placement is more congested, and why the route gives clock
-nets detours rather than signal nets, was not read. The worse setup of the
+Why the new RTL's placement is more congested, why the route keeps that
+clock net off M6 (whose straps take 19.7% of its tracks), and why the tree
+stage hangs a delay buffer on the far side of a macro from its leaf, was not
+read; only this one net of the worst hold path was traced. The worse setup of the
 new flow on the old placement (-427.9 against -200.6 ps before repair) was
 not read either; its worst path was not reported, because the script
 stopped on a pin name of the old tree before writing its path reports.
