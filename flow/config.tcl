@@ -135,3 +135,28 @@ proc read_wire_rc {scale} {
     eval $line
   }
 }
+
+# a check session's libraries and wires for one corner: "placement" for the
+# tree stage's estimate, "global" for the database's global routes, or a SPEF
+# file; anything else reads no wires and returns 0
+proc read_corner_wires {corner parasitics} {
+  foreach lib [dict get [list SS $::libs_slow TT $::libs_typical FF $::libs_fast] $corner] {
+    read_liberty $lib
+  }
+  if {$parasitics eq "placement"} {
+    read_wire_rc $::placement_rc_scale
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } elseif {$parasitics eq "global"} {
+    read_wire_rc $::global_route_rc_scale
+    if {[catch {estimate_parasitics -global_routing} message]} {
+      utl::error FLW 160 "no global routes to estimate from: $message"
+    }
+  } elseif {[file exists $parasitics]} {
+    uplevel #0 [list source $::rc_script]
+    read_spef $parasitics
+  } else {
+    return 0
+  }
+  return 1
+}

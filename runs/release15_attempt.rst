@@ -82,8 +82,13 @@ root's input, driven over 116 um by the port's ``BUFx4`` model:
 
 Both modes read the same slews; 18,141 tree pins, 13,681 of them register
 and macro clock pins. The worst pin hangs on the first net below clock gate
-9, a ``BUFx24`` whose nine loads spread over 128 um. The check has not run
-on a final layout.
+9, a ``BUFx24`` whose nine loads spread over 128 um. On the tree stage of
+d18826e (below) the same reading at SS gives 133.8 ps
+(``clkbuf_leaf_6_clk_fab/A``, 18,149 pins), and with the 10 ps limit of
+``tests/cases/tight_clock_slew.sdc`` added it fails with 17,995 pins over,
+as ``make clock-slew-case`` expects. The check has not run on a final
+layout, and neither have ``make clock-slew`` and ``make clock-slew-case``
+as targets.
 
 First start (8d3ed82)
 ---------------------

@@ -24,19 +24,8 @@ proc set_max_transition {args} {
 }
 
 read_db $env(DB)
-foreach lib [dict get [list SS $libs_slow TT $libs_typical FF $libs_fast] $corner] {
-  read_liberty $lib
-}
-
-if {$parasitics eq "placement"} {
-  read_wire_rc $placement_rc_scale
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} elseif {[file exists $parasitics]} {
-  source $rc_script
-  read_spef $parasitics
-} else {
-  puts "FAIL clock_slew $mode $corner: parasitics $parasitics is neither a file nor placement"
+if {![read_corner_wires $corner $parasitics]} {
+  puts "FAIL clock_slew $mode $corner: parasitics $parasitics is neither a file, global nor placement"
   exit 1
 }
 

@@ -12,23 +12,7 @@ set corner $env(CORNER)
 set parasitics $env(PARASITICS)
 set out [open $env(REPORT) w]
 read_db $env(DB)
-foreach lib [dict get [list SS $libs_slow TT $libs_typical FF $libs_fast] $corner] {
-  read_liberty $lib
-}
-
-if {$parasitics eq "placement"} {
-  read_wire_rc $placement_rc_scale
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} elseif {$parasitics eq "global"} {
-  read_wire_rc $global_route_rc_scale
-  if {[catch {estimate_parasitics -global_routing} message]} {
-    utl::error FLW 160 "no global routes to estimate from: $message"
-  }
-} elseif {[file exists $parasitics]} {
-  source $rc_script
-  read_spef $parasitics
-} else {
+if {![read_corner_wires $corner $parasitics]} {
   utl::error FLW 161 "parasitics $parasitics is neither a file, global nor placement"
 }
 
