@@ -10,7 +10,7 @@ export ROOT BUILD
 all: final
 
 help:
-	@echo "targets: kit synth floorplan place cts route final views handoff views-check port-clock ci signoff bench model"
+	@echo "targets: kit synth floorplan place cts route final views handoff views-check port-clock clock-slew ci signoff bench model"
 
 include flow/flow.mk
 include tb/bench.mk
