@@ -197,7 +197,8 @@ Open (the static drop and the congestion picture are listed in
   last landing (release 1.3's records); 958 s in a dry run of `.ci/run` on a
   clean clone of 4c0394d with an empty home folder, beside the release
   run's route; 1,358 s in a dry run at d18826e beside the routing stage of
-  a full run at 12 threads, which left three cores for it. Nothing was
+  a full run at 12 threads, and 1,299 s at 3322405 beside a global route at
+  6 threads, so the last two did not have the machine to themselves. Nothing was
   trimmed; the mutants (about 400 s) are the largest single step of the
   function branch.
 * The cell count is 67,491 at synthesis in release 1.4 and 68,507 for the
