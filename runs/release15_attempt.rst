@@ -203,8 +203,8 @@ stopped on a pin name of the old tree before writing its path reports.
 One trial of a fix was routed the same way: the tree stage's database of
 d18826e with clock wires kept to M5 to M7, so that a clock net crosses a
 macro on M6. The global route did not clear its overflow in 50 extra rounds,
-began a second series and was stopped after 11 rounds of it (6 threads,
-53 minutes), so that setting makes the congestion worse and was not taken.
+began a second series and was stopped in its twelfth round (6 threads,
+about 54 minutes), so that setting makes the congestion worse and was not taken.
 
 Not run
 -------
