@@ -1035,7 +1035,8 @@ each reading the previous checkpoint and writing its own, driven by make.
    * - route
      - global routing with layers assigned by their resistance (every call
        of the router, the incremental ones after each repair too), slew and
-       timing repair on its wires, detailed routing
+       timing repair on its wires (the hold repair visits at most 1,000
+       endpoints, worst first), detailed routing
    * - eco
      - threshold-voltage swaps for setup, slew and hold repair on the routed
        database (hold repair keeps 20 ps of setup in hand, and a new hold
