@@ -1035,8 +1035,9 @@ each reading the previous checkpoint and writing its own, driven by make.
    * - route
      - global routing with layers assigned by their resistance (every call
        of the router, the incremental ones after each repair too), slew and
-       timing repair on its wires (the hold repair visits at most 1,000
-       endpoints, worst first), detailed routing
+       timing repair on its wires (the hold repair makes one round over the
+       endpoints within its margin, worst first, and stops), detailed
+       routing
    * - eco
      - threshold-voltage swaps for setup, slew and hold repair on the routed
        database (hold repair keeps 20 ps of setup in hand, and a new hold

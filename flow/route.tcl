@@ -49,13 +49,14 @@ global_route -end_incremental -resistance_aware -congestion_report_file $out/con
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 unset_dont_use [hold_cells]
-# The hold repair takes one endpoint a pass, worst first, and goes round
-# again while it adds buffers. In efc8d60's routing stage 2,268 endpoints
-# were within the 10 ps margin: the first 140 passes repaired every negative
-# one but an SRAM data input, whose slack the repair did not change, and at
-# pass 790, 57 minutes into the stage, it was still buffering endpoints with
-# slack between 0 and 10 ps. The bound keeps the worst 1,000 visits here;
-# the ECO repairs hold again on the extracted wires.
+# The hold repair visits the endpoints within its margin, worst first, and
+# goes round again while a round adds buffers; -max_passes is weighed only
+# between rounds. In efc8d60's routing stage 2,268 endpoints were within the
+# 10 ps margin: the first 140 visits repaired every negative one but an SRAM
+# data input, whose slack the repair did not change, and at visit 790, 57
+# minutes into the stage, the first round was still buffering endpoints with
+# slack between 0 and 10 ps. With the bound the repair ends after its first
+# full round; the ECO repairs hold again on the extracted wires.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_passes 1000 -verbose
 set_dont_use $dont_use_cells
 

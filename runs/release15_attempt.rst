@@ -9,13 +9,14 @@ minutes in, because the clock tree's skew under the global route could not
 be repaired (below). The third, at commit 8d5ea56, which cuts clock nets at
 the macros, was stopped in the same place 2 hours 24 minutes in: the clock
 detours were gone, but setup stayed at -222.7 ps on the ``fab_req_dat``
-registers and the hold repair stalled at -28.8 ps. The routing stage was
-then run again in the same clone at efc8d60, with the router weighing
-resistance: setup closed after the repair, hold came to -4.9 ps and the
-hold repair stalled there, and the run was stopped. No layout of the RTL
-after release 1.4 exists, no sign-off ran on it, and the views, figures and
-README targets remain those of release 1.4 (commit 4c0394d, run record
-"Release 1.4 run").
+registers and the hold repair had stopped gaining at -28.8 ps. The routing
+stage was then run again in the same clone at efc8d60, with the router
+weighing resistance: setup closed after the repair, hold came to -4.9 ps,
+and the run was stopped while the hold repair went on. Both hold repairs
+were read afterwards (below, "What the hold repair was doing"): they had
+not stalled, but were still in their first round over every endpoint within
+the 10 ps margin. The layout of the current RTL comes from the next run
+(run record "Release 1.5 run").
 
 What changed against release 1.4
 --------------------------------
@@ -287,8 +288,8 @@ moves (setup -16.0 ps at SS on 35 endpoints, hold +4.5 ps at FF, SLVT
      - setup from -261.4 ps (1,155 endpoints) to -222.7 ps (795), all worst
        at ``fab_req_dat`` registers; hold from -81.8 ps (3,318 endpoints) to
        -28.8 ps, then no change in WNS (-28.828 ps) or TNS (-168.8 ps) from
-       round 1,700 to round 3,100, while the buffer count of each pass rose
-       and fell, stuck on ``u_core.u_context_state.valid_bits[380]_reg/SI``
+       visit 1,210 to 3,010 of the first round (below, "What the hold repair
+       was doing"); worst ``u_core.u_context_state.valid_bits[380]_reg/SI``
 
 The worst setup path after the global route and its first slew repair
 (the same figures as the routing stage's setup repair at round 0) runs from
@@ -306,7 +307,7 @@ the credit compare from the head of this path would gain about 110 to 130 ps
 (the stages from ``second_pending_reg`` and ``data_credits[3]_reg`` to the
 first AOI21 at the tree stage), not enough alone.
 
-Why the hold repair stalls was not read. On the same global route before
+On the same global route before
 hold repair, the stuck endpoint ``u_core.u_context_state.valid_bits[380]_reg/SI``
 reads -55.0 ps of hold and +859.9 ps of setup, and its driver
 (``u_core.u_replay_store.g_macro[0].u_replay.write_data[68]_reg/QN``, which
@@ -376,15 +377,36 @@ land this record.
      - from -18.8 ps (66 endpoints, -29.7 ps) to +12.2 ps at SS with the
        flow's 20 ps margin; 3 endpoints inside the margin, none failing
    * - hold repair
-     - from -22.5 ps (2,268 endpoints, -507.0 ps) to -4.9 ps in 490 rounds,
-       then no change in WNS or TNS (both -4.868 ps, one endpoint,
+     - from -22.5 ps (2,268 endpoints within the margin, -507.0 ps) to
+       -4.9 ps by visit 40, then no change in WNS, and from visit 140 in TNS
+       (both -4.868 ps, one endpoint,
        ``u_core.u_context_store.g_bank[0].u_bank.u_macro/wd_in[104]``) to
-       round 790, while buffers were still being added
+       visit 790 of the first round, while buffers were still being added
 
 So with the router weighing resistance the routing stage's repairs close
-setup, and hold comes within 5 ps, but the hold repair stalls on one SRAM
-data input as it stalled in the third start on a scan input. Why it stalls
-was not read.
+setup, and hold comes within 5 ps.
+
+What the hold repair was doing
+------------------------------
+
+The hold repair's progress table counts endpoint visits, not rounds: each
+round visits every endpoint whose hold slack lies within the margin (10 ps
+here), worst first, and may put a buffer ahead of it; the repair goes round
+again while a round adds buffers, and ``-max_passes`` is weighed only
+between rounds. Its WNS and TNS columns count only negative slack. In the
+run above, the negative endpoints were repaired within the first 140
+visits except ``wd_in[104]``, and the visits after that buffered endpoints
+with slack between 0 and 10 ps, about one buffer a visit, so WNS and TNS
+could not move. The run was stopped at visit 790 of the first round of
+2,268. The third start's table reads the same way: its first round had
+3,318 endpoints within the margin and was stopped at visit 3,210; its TNS
+stayed at -168.8 ps from visit 1,210 to 3,010, the endpoints that their own
+visits early in the round had not mended. Its buffer column fell back twice
+(1,103 to 22 at visit 1,060, 860 to 5 at visit 2,110), so there it is not a
+running total; in the next run's table it never falls. The next run bounds the repair to its first round
+(commit 2805515, ``-max_passes 1000``): that round visited all 2,268
+endpoints and added 2,203 buffers, and the repair then stopped on RSZ-0064
+with ``wd_in[104]`` at -4.9 ps (run record "Release 1.5 run").
 
 Not run
 -------
@@ -395,4 +417,5 @@ release 1.4. The third start shows that the clock detours are mended at the
 global route, and the trial above that the fabric request data paths come
 within 19 ps before setup repair once the router weighs resistance, and
 that repair closes them; none of it has been carried through a detailed
-route, and the hold repair's stall has to be mended first.
+route here; the next run carried them through (run record "Release 1.5
+run").

@@ -314,7 +314,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - global route and its repairs
      - -222.7 (flow, global route, after setup repair)
      - -10,818 at the endpoints (flow)
-     - -28.8 at FF (flow, hold repair stalled)
+     - -28.8 at FF (flow, hold repair in its first round)
      - 0 after 28 extra rounds
      - not run
      - 12,166 at the clock tree (standard cells, 86,255 of them)
@@ -323,7 +323,7 @@ that measure them, and the sign-off figures from ``signoff run``.
      - global route and its repairs
      - +12.2 (flow, global route, after setup repair)
      - 0 at the endpoints (flow)
-     - -4.9 at FF (flow, hold repair stalled)
+     - -4.9 at FF (flow, hold repair in its first round)
      - 0 after 28 extra rounds
      - not run
      - 12,166 at the clock tree (standard cells, 86,255 of them)
