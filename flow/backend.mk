@@ -1,6 +1,7 @@
 CTS_DIR ?= $(BUILD)/cts
 ROUTE_DIR ?= $(BUILD)/route
 ECO_DIR ?= $(BUILD)/eco
+HOLD_DIR ?= $(BUILD)/hold_trim
 FINAL_DIR ?= $(BUILD)/final
 PLACE_DIR ?= $(BUILD)/place
 BACKEND_THREADS ?= 8
@@ -9,9 +10,9 @@ CORNER_NAMES := SS TT FF
 
 BACKEND_TCL := flow/config.tcl flow/backend.tcl flow/chough_ctx.func.sdc flow/chough_ctx.common.sdc
 
-export CTS_DIR ROUTE_DIR ECO_DIR FINAL_DIR PLACE_DIR
+export CTS_DIR ROUTE_DIR ECO_DIR HOLD_DIR FINAL_DIR PLACE_DIR
 
-.PHONY: cts route eco final views feeds
+.PHONY: cts route eco hold-trim final views feeds
 
 # clock trees and timing repair
 cts: $(CTS_DIR)/chough_ctx.odb
@@ -34,10 +35,20 @@ $(ECO_DIR)/chough_ctx.odb: $(ROUTE_DIR)/chough_ctx.odb flow/eco.tcl $(BACKEND_TC
 	@mkdir -p $(@D)
 	$(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/eco.log flow/eco.tcl
 
+# hold trim by threshold voltage at the fast corner, timed as sign-off times
+# it, one mode after the other; no wire moves
+hold-trim: $(HOLD_DIR)/chough_ctx.odb
+
+$(HOLD_DIR)/chough_ctx.odb: $(ECO_DIR)/chough_ctx.odb flow/hold_trim.tcl flow/chough_ctx.shift.sdc $(BACKEND_TCL)
+	@mkdir -p $(@D)
+	MODE=func INPUT_DB=$(ECO_DIR)/chough_ctx.odb $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/func.log flow/hold_trim.tcl
+	MODE=shift INPUT_DB=$(@D)/func.odb $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/shift.log flow/hold_trim.tcl
+	cp $(@D)/shift.odb $@
+
 # final database, GDS, netlist, constraints and abstract
 final: $(FINAL_DIR)/chough_ctx.gds views
 
-$(FINAL_DIR)/chough_ctx.gds: $(ECO_DIR)/chough_ctx.odb $(FLOORPLAN_DIR)/power_sources.toml flow/final.tcl flow/stream_gds.py $(BACKEND_TCL)
+$(FINAL_DIR)/chough_ctx.gds: $(HOLD_DIR)/chough_ctx.odb $(FLOORPLAN_DIR)/power_sources.toml flow/final.tcl flow/stream_gds.py $(BACKEND_TCL)
 	@mkdir -p $(@D)
 	$(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/final.log flow/final.tcl
 

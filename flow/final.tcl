@@ -129,7 +129,7 @@ if {[info exists env(MODE)]} {
 
 # database, netlist and constraints
 
-read_db $env(ECO_DIR)/$design.odb
+read_db $env(HOLD_DIR)/$design.odb
 foreach lib $libs_slow {
   read_liberty $lib
 }
