@@ -41,8 +41,10 @@ hold-trim: $(HOLD_DIR)/chough_ctx.odb
 
 $(HOLD_DIR)/chough_ctx.odb: $(ECO_DIR)/chough_ctx.odb flow/hold_trim.tcl flow/chough_ctx.shift.sdc $(BACKEND_TCL)
 	@mkdir -p $(@D)
-	MODE=func INPUT_DB=$(ECO_DIR)/chough_ctx.odb $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/func.log flow/hold_trim.tcl
-	MODE=shift INPUT_DB=$(@D)/func.odb $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/shift.log flow/hold_trim.tcl
+	MODE=func INPUT_DB=$(ECO_DIR)/chough_ctx.odb SPEF=$(ECO_DIR)/after.spef \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/func.log flow/hold_trim.tcl
+	MODE=shift INPUT_DB=$(@D)/func.odb SPEF=$(ECO_DIR)/after.spef \
+	  $(OPENROAD) -threads $(BACKEND_THREADS) -log $(@D)/shift.log flow/hold_trim.tcl
 	cp $(@D)/shift.odb $@
 
 # final database, GDS, netlist, constraints and abstract

@@ -19,7 +19,11 @@ suppress_message STA 1212
 # and host inputs does not cover.
 #
 # This stage reads the database the same way as sign-off: the fast corner's
-# libraries, the extracted wires, then the mode's SDC as written. Each cell
+# libraries, the extracted wires, then the mode's SDC as written. The wires
+# are the ECO's own extraction (SPEF), since no wire moves after it: an
+# extraction in this session rewrites the wire encoding stored in the
+# database, and the GDS streamed from such a database lost 16 short M2
+# pieces that sign-off's LVS found missing. Each cell
 # on a path that misses hold goes to a slower flavour of the same footprint
 # and pins (SLVT to LVT, LVT to RVT), so no wire moves, as long as its
 # output keeps setup_guard_ps of setup slack. Setup of the mode is read in
@@ -35,10 +39,7 @@ read_db $input
 foreach lib $libs_fast {
   read_liberty $lib
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/$mode.spef
-read_spef $out/$mode.spef
+read_spef $env(SPEF)
 set ::clock_tree_built 1
 read_sdc [dict get $mode_sdc $mode]
 
