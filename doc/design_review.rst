@@ -267,16 +267,12 @@ still leaves 93 overflows in the middle band between the second replay pair,
 the window table and the context banks (run record "First placement of the
 full netlist"), and the miss stands in ``signoff/pending``. The routing and
 ECO stages of the clean-checkout runs at 570a8a5, bee50a3 (release 1.0),
-04c24db (release 1.1), bfd10b3 (release 1.2), fca96a7 (release 1.3) and
-4c0394d (release 1.4) end with no overflow.
+04c24db (release 1.1), bfd10b3 (release 1.2), fca96a7 (release 1.3),
+4c0394d (release 1.4) and 0bc91e5 (release 1.5) end with no overflow.
 
-The fixes of findings 20 to 22 are in the RTL, the constraints and the flow
-but in no layout yet, since both runs of them were stopped in the routing
-stage, the second with setup at -222.7 ps on the ``fab_req_dat`` registers
-after the global route's repairs; with the router weighing resistance the
-routing stage closes setup but its hold repair stalls at -4.9 ps (run
-record "Release 1.5 attempt"), and
-the clock-slew check of finding 22 has not run on a final layout.
+The fixes of findings 20 to 22 are laid out in release 1.5 (run record
+"Release 1.5 run"), whose ``make clock-slew`` read 99.3 ps at SS as the
+worst clock-path slew on the final layout, against the 160 ps limit.
 
 For finding 9 the ``windows`` run prints the stall (42 requests issued in 200
 cycles while the window-4 destination is at the head) but checks only the

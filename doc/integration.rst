@@ -8,14 +8,11 @@ fabric channels face the link layer on the east edge. The block uses every
 layer from M1 to M7, and the seven-layer stack has nothing above M7, so no
 chip wiring may cross it.
 
-These notes go with release 1.4. Figures marked with a run come from the
-release run, a clean-checkout ``make signoff`` at commit 4c0394d (run record
-"Release 1.4 run"), and those of the views from its ``make views-check``.
-The block is not signed off, and the misses that a top must allow for are
-given where they arise. The RTL after release 1.4 mends two faults of the
-retry engine (Design review, findings 20 and 21) and has not been laid out,
-so the views of release 1.4 still drop an ACK or DATA that arrives for a
-marked context after the engine has picked it and before its replay leaves.
+These notes go with release 1.5. Figures marked with a run come from the
+release run, the build of commit f5578e3 (run record "Release 1.5 run"),
+and those of the views from its ``make views-check``, unless a table names
+release 1.4. The block is not signed off, and the misses that a top must
+allow for are given where they arise.
 
 Footprint and pins
 ------------------
@@ -167,10 +164,11 @@ The top must therefore balance its own registers on each channel against that
 arrival, which the table gives as the early and late arrival at the register
 that the hand-off SDC names, with the hand-off SDC's ``BUFx4_ASAP7_75t_R``
 driver on the clock port. The models' insertion range covers every register
-of the block, is wider, counts from the clock pin and carries no OCV. The port registers of ``clk_fab`` lie
-within 21.2 ps of the mean at SS (16.2 ps at TT, 13.1 ps at FF) and those of
-``clk_host`` within 22.7 ps (18.1 and 14.9 ps), against the 50 ps that
-sign-off allows (release run). Every input and output meets the budgets
+of the block, is wider, counts from the clock pin and carries no OCV. The
+port registers of ``clk_fab`` lie within 30.8 ps of the mean at SS (26.6 ps
+at TT, 23.4 ps at FF) and those of ``clk_host`` within 18.5 ps (13.2 and
+10.0 ps), against the 50 ps that sign-off allows (release run, ``make
+port-clock`` on the final database). Every input and output meets the budgets
 below at every corner in sign-off (release run). The setup uncertainty is 30 ps and the hold uncertainty 10 ps on
 each clock.
 
@@ -183,20 +181,27 @@ each clock.
      - ``clk_host`` port registers, 5% OCV
      - ``clk_host`` model insertion
    * - SS
-     - 386.6 to 448.4
-     - 325.3 to 460.3
-     - 241.4 to 286.9
-     - 210.4 to 263.1
+     - 368.5 to 423.7
+     - 348.3 to 463.3
+     - 237.0 to 278.6
+     - 233.9 to 279.2
    * - TT
-     - 292.3 to 337.7
-     - 248.8 to 364.7
-     - 181.8 to 215.3
-     - 160.3 to 202.4
+     - 280.7 to 322.4
+     - 266.3 to 349.7
+     - 182.9 to 213.7
+     - 177.3 to 214.0
    * - FF
-     - 239.7 to 276.2
-     - 205.4 to 310.3
-     - 149.5 to 176.2
-     - 129.7 to 167.8
+     - 232.2 to 265.9
+     - 215.8 to 287.2
+     - 151.9 to 176.7
+     - 144.1 to 176.7
+
+The register that the hand-off SDC names is
+``u_core.u_context_state.generation[1195]_reg`` for ``clk_fab`` and
+``u_response_return.u_hdr_read.slots[1][18]_reg`` for ``clk_host``.
+Sign-off chooses the register nearest the mean again in each corner's own
+session, and at FF it chose another ``clk_fab`` register 20 ps earlier
+(run record "Release 1.5 run", "Hold").
 
 Timing models
 -------------
@@ -231,24 +236,24 @@ shows more slack than the layout has.
      - Clock-to-output, late
      - Clock-to-output, early
    * - SS
-     - +4.3 (``fab_rsp_dat[44]``)
-     - -2.4 (``fab_rsp_dat[44]``)
-     - +2.1 (``host_req_hdr_ready``)
-     - +4.4 (``scan_out[6]``)
+     - +1.7 (``host_req_hdr[116]``)
+     - +0.5 (``scan_in[15]``)
+     - +3.9 (``fab_req_dat[52]``)
+     - +1.7 (``scan_out[6]``)
    * - TT
-     - +3.4 (``fab_rsp_dat[44]``)
-     - -2.3 (``fab_rsp_dat[44]``)
-     - +1.5 (``host_req_hdr_ready``)
-     - +3.1 (``scan_out[5]``)
+     - +1.2 (``host_req_hdr[116]``)
+     - +0.4 (``scan_in[15]``)
+     - +3.2 (``fab_req_dat[52]``)
+     - +0.9 (``scan_out[14]``)
    * - FF
-     - +2.5 (``fab_rsp_dat[44]``)
-     - -1.7 (``fab_rsp_dat[44]``)
-     - +2.2 (``host_req_hdr_ready``)
-     - +1.9 (``scan_out[13]``)
+     - +1.0 (``host_req_hdr[116]``)
+     - +0.3 (``scan_in[15]``)
+     - +2.9 (``fab_req_dat[52]``)
+     - -0.6 (``fab_req_dat[52]``)
 
 ``make views-check`` allows a model 5 ps of optimism and 25 ps of pessimism,
-and these views pass it at every corner. The optimism on setup and early
-clock-to-output is the clock driver's difference above.
+and these views pass it at every corner; the largest difference is +3.9 ps,
+on a late clock-to-output arc at SS.
 
 The models time the block's clock trees with the hand-off SDC's
 ``BUFx4_ASAP7_75t_R`` driver on the clock ports, which gave an edge of
@@ -407,20 +412,20 @@ currents), not from a separate run of ``analyze_power_grid``.
      - Current per feed point
      - Block's own static drop
    * - VDD
-     - 186.7 mW at 0.7 V
-     - 266.8 mA
-     - 2.0 to 25.4 mA
-     - 23.8 mV (3.40%)
+     - 186.2 mW at 0.7 V
+     - 266.0 mA
+     - 2.0 to 25.5 mA
+     - 23.8 mV (3.41%)
    * - VSS
-     - 186.7 mW at 0.7 V
-     - 266.8 mA
-     - 2.5 to 27.2 mA
-     - 24.0 mV (3.42%)
+     - 186.2 mW at 0.7 V
+     - 266.0 mA
+     - 2.6 to 27.1 mA
+     - 23.9 mV (3.41%)
 
 The block's drop counts from the feed points inward. Any drop in the
 redistribution layer and the package comes on top of it, and the
 specification's 3% limit is shared between the levels. The block's drop alone is
-over the whole limit in release 1.4, which stands in the pending list. The feed points
+over the whole limit in release 1.5, which stands in the pending list. The feed points
 at the west end, nearest the register files, carry the most current.
 
 Metal stack and kit
@@ -441,7 +446,7 @@ The SRAM macros have a typical timing and power view only, which every
 corner reuses with a 10% derate on its delays. Every figure that rests on
 them is therefore an estimate: the timing models, the clock arrivals above,
 the block's internal slack and hold, the workload's power (134 mW of the
-186 mW is in the macros), the feed-point currents and the static drop.
+186 mW was in the macros in release 1.4), the feed-point currents and the static drop.
 
 Link layer
 ----------

@@ -547,10 +547,11 @@ sign-off limits carry a planned size of 96,000 cells, and their size check
 allows 1.5 times that. The design targets the requirements' figure and
 reports the synthesized count against it.
 
-Synthesis gives 67,491 cells with 13,645 flops at ``RETIRED_ENTRIES`` = 32,
+Synthesis gives 68,507 cells with 13,771 flops at ``RETIRED_ENTRIES`` = 32
+(release 1.5; 67,491 and 13,645 before the retry engine's bit pointers),
 the setting of the accepted 32 to 64 that comes nearest the requirements'
 estimate (the run record "Synthesis sizing and the retired filter" gives the
-three counts). The design stays about 40% above the estimate, and nothing is
+three counts, of an earlier RTL). The design stays 43% above the estimate, and nothing is
 cut from its function to reach it.
 
 Floorplan
@@ -1045,6 +1046,13 @@ each reading the previous checkpoint and writing its own, driven by make.
        buffer beside it), then a new detailed route of every signal net
        along the saved guides, extraction, and threshold-voltage swaps
        again on any setup path that the new wires left short
+   * - hold_trim
+     - the fast corner timed alone in each mode, as sign-off times it (the
+       wires extracted and read before the SDC, so that the input budgets
+       start at the register nearest that corner's mean clock arrival), and
+       each cell on a path that misses hold moved to a slower flavour of
+       the same footprint and pins while its output keeps 50 ps of setup;
+       no wire moves
    * - final
      - GDS, LEF, Liberty for each corner, SPEF, netlist and SDC
 

@@ -328,6 +328,43 @@ that measure them, and the sign-off figures from ``signoff run``.
      - not run
      - 12,166 at the clock tree (standard cells, 86,255 of them)
 
+   * - ``make signoff`` on a clean clone of 2805515, lost in the ECO's detailed route when the machine was restarted (run record "Release 1.5 run", "Repeatability")
+     - 2805515
+     - ECO, in its detailed route
+     - -10.0 (flow, routed, extracted)
+     - -12.2 (flow)
+     - -3.1 at FF (flow)
+     - 0 after 28 extra rounds
+     - 0 router violations after the routing stage
+     - 12,561 at the global route (standard cells, 89,773 of them)
+   * - ``make signoff`` on a clean clone (run record "Release 1.5 run"), stopped in its sign-off run on a hold miss at FF
+     - 0bc91e5
+     - final views, own checks, sign-off in part
+     - +0.4 after the ECO (flow, SS)
+     - 0 (flow)
+     - +4.9 at FF (flow); sign-off -4.0 at FF on two scan inputs
+     - 0 after 28 extra rounds
+     - 0 in the flow
+     - 12,598 (standard cells, 90,274 of them; SLVT 5.8%)
+   * - ``make signoff`` in the same clone moved to 0f21b04 (hold trim and all after it), stopped in sign-off on LVS (run record "Release 1.5 run", "LVS of the first trim")
+     - 0f21b04
+     - final views, own checks, sign-off in part
+     - sign-off +0.4
+     - 0
+     - sign-off +0.1 at FF
+     - 0 after 28 extra rounds
+     - 16 M2 pieces missing from the GDS (sign-off LVS)
+     - 12,598 (standard cells, 90,274 of them; SLVT 5.8%)
+   * - release 1.5: ``make final``, the own checks, ``signoff run --record`` and the hand-off checks in the same clone moved to f5578e3 (run record "Release 1.5 run")
+     - f5578e3
+     - final views, own checks, sign-off, hand-off
+     - sign-off +0.4 at SS
+     - 0
+     - sign-off +0.1 at FF
+     - 0 after 28 extra rounds
+     - 0 (router and sign-off DRC); LVS passes
+     - 12,598 (standard cells, 90,274 of them; SLVT 5.8%)
+
 Records:
 
 * Synthesis sizing and the retired filter
@@ -353,3 +390,4 @@ Records:
 * Release 1.3 run
 * Release 1.4 run
 * Release 1.5 attempt
+* Release 1.5 run

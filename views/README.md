@@ -1,8 +1,8 @@
-# Hand-off views of release 1.4
+# Hand-off views of release 1.5
 
-These files are generated. `make handoff` wrote them from the final database
-of the release run, the clean-checkout `make signoff` at commit 4c0394d (run
-record "Release 1.4 run"), and they are copied here unchanged. The sign-off
+These files are generated. The final stage and `make handoff` wrote them
+from the final database of the release run, the build of commit f5578e3
+(run record "Release 1.5 run"), and they are copied here unchanged. The sign-off
 configuration lists the LEF, the Liberty models and the two SDC files under
 `[[rebuilt]]`, so a later run fails its `rebuilt` check until they are
 copied again from its own build.
@@ -15,5 +15,5 @@ copied again from its own build.
 | `chough_ctx.func.sdc`, `chough_ctx.shift.sdc` | written constraints of each mode, readable by plain OpenSTA |
 | `chough_ctx.feeds.csv` | feed points on M7 with their current at the workload's power |
 
-The GDS, the netlist and the SPEF of each corner (139 MB, 11 MB and 177 MB)
+The GDS, the netlist and the SPEF of each corner (145 MB, 11 MB and 176 MB)
 are not committed. `make handoff` rebuilds them into `build/final`.
