@@ -181,9 +181,10 @@ Open (the static drop and the congestion picture are listed in
 * The ECO stage still routes every signal net again (44 minutes in this
   release's run). An incremental route was tried and stopped twice on kept
   pins without access (run record "Incremental ECO route").
-* CI time: 1,628 s in a dry run of `.ci/run` at 0f21b04 on a clean clone
-  with an empty home folder, beside the release run's final stage and
-  sign-off, so it did not have the machine to itself; 952 s on the last
+* CI time: 1,628 s and 1,647 s in dry runs of `.ci/run` at 0f21b04 and
+  f5578e3 on clean clones with an empty home folder, beside the release
+  run's final stage and sign-off, so they did not have the machine to
+  themselves; 952 s on the last
   landing that had it (release 1.3's records). Nothing was trimmed; the
   mutants (about 400 s) are the largest single step of the function branch.
 * The cell count is 68,507 at synthesis, against the requirements'
