@@ -17,8 +17,8 @@ ECO's extraction instead, and the clone was moved to it.
 At f5578e3 the rest was run step by step in the same clone (12 threads):
 ``make final`` (the hold trim, the final database and views), the own
 checks of ``make signoff`` as make targets, then, with the nine views
-copied into ``views/`` and ``../shared`` beside the clone so that the lock
-is compared, ``signoff run signoff/chough_ctx.toml --record -j 10``, and
+copied into ``views/`` and the locked limits placed where sign-off looks
+for them, so that the lock is compared, ``signoff run signoff/chough_ctx.toml --record -j 10``, and
 then the hand-off checks (``make handoff views-check views-check-case``),
 which take their feed-point currents from that run. ``make signoff`` as one
 command did not run at f5578e3. The stages up to the ECO are those of
@@ -238,8 +238,8 @@ Sign-off
 --------
 
 ``signoff run signoff/chough_ctx.toml --record -j 10`` on the build of
-f5578e3, with the nine views copied into ``views/`` and the lock beside the
-clone (10:45 to 11:21; the pending list it read is the one committed before
+f5578e3, with the nine views copied into ``views/`` and the locked limits
+in place (10:45 to 11:21; the pending list it read is the one committed before
 this record, whose drop row gives release 1.4's figures):
 
 .. code-block:: text
